@@ -26,7 +26,7 @@ mkdir -p build/own
 # ----------------------------------------------------------------------------
 # Partition, then the top that reads its views
 # ----------------------------------------------------------------------------
-step "lane to GDS and views" make lane-views
+step "lane to GDS and views" make lane-final lane-views
 step "lane sign-off"         signoff_level lane
 step "dpd to GDS"            make dpd-final
 step "dpd sign-off"          signoff_level dpd

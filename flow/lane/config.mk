@@ -104,6 +104,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
 export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW_DIR)/post_grt.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(LANE_FLOW_DIR)/pre_drt.tcl
 
 # The flow's own metric reports are replaced by report_corner.tcl, which
 # loads one corner at a time.

@@ -59,7 +59,7 @@ lane-route: lane-cts
 	  LANE_INPUT=$(LANE_RESULTS)/4_cts.odb LANE_OUTPUT=$(LANE_RESULTS)/4_cts.odb
 	$(LANE_ORFS) do-route
 
-lane-final:
+lane-final: lane-route
 	$(LANE_ORFS) finish
 
 # ============================================================================
@@ -95,7 +95,7 @@ lane-corners:
 	    LANE_SPEF=$(LANE_RESULTS)/$(LANE_STAGE).spef || exit 1; \
 	done
 
-lane-final-image: lane-final
+lane-final-image:
 	QT_QPA_PLATFORM=offscreen $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/layout_image.tcl \
 	  RUN_LOG_NAME_STEM=6_image LANE_ODB=$(LANE_RESULTS)/6_final.odb \
 	  LANE_IMAGE=$(LANE_WORK)/reports/asap7/lane/base/6_final.png
@@ -106,7 +106,7 @@ lane-final-image: lane-final
 
 LANE_VIEWS := $(LANE_WORK)/views
 
-lane-views: lane-final
+lane-views:
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow fast typical; do \
 	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/views.tcl \
