@@ -43,6 +43,14 @@ Run                           Checks
 The workload reports 32 samples per cycle and a latency of 13 cycles, found
 by searching delays 1 to 24 for the only one that matches.
 
+Registers without a reset and SRAM words start at random values in every
+run, as they do in the gate-level simulation of the sign-off command. The
+SRAMs, tables and weights have no value until they are loaded, and two
+checks of ``test=loads`` once read words that the partial load had not
+written. At Verilator's default start of zero they passed, and with random
+starting values both failed at gate level and in the RTL bench. They now
+read words that the load has written.
+
 2. Coverage and mutants
 =======================
 

@@ -27,8 +27,12 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 status=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/+//g; s/ /,/g')
+  # Registers and SRAM words without a reset start at random values, as in
+  # gate-level simulation. At the default of zero, two checks had read
+  # never-loaded words as zero and passed.
   # shellcheck disable=SC2086
-  timeout 120 "$out/obj/bench" $run +period_ns=0.889 >"$out/$name.log" 2>&1
+  timeout 120 "$out/obj/bench" $run +period_ns=0.889 +verilator+rand+reset+2 +verilator+seed+7 \
+    >"$out/$name.log" 2>&1
   last=$(grep -v '^- \|^$' "$out/$name.log" | tail -1)
   grep -h '^FIGURE' "$out/$name.log"
   if [[ "$last" != "BENCH PASS" ]] || grep -q 'BENCH FAIL' "$out/$name.log"; then

@@ -394,6 +394,8 @@ module dpd_tb;
     logic [31:0] first;
     logic [31:0] refused_address;
     int          refused_lane;
+    int          loaded_lanes [4]   = '{0, 13, 18, 31};
+    int          loaded_regions [6] = '{0, 7, 31, 32, 56, 63};
     transfer_t   transfer;
 
     sb.valid_percent = 95;
@@ -418,8 +420,11 @@ module dpd_tb;
     set_bypass(1'b0);
     idle_hclk(4);
     check_status(1'b0, 1'b0, "STATUS with bypass clear");
-    refused_lane    = sb.random_range(0, LANES - 1);
-    refused_address = config_address(refused_lane, TARGET_SRAM0, sb.random_range(0, 63));
+    // An SRAM word has no value until it is loaded, so the refused load goes to
+    // a word that the partial load above has written.
+    refused_lane    = loaded_lanes[sb.random_range(0, 3)];
+    refused_address = config_address(refused_lane, TARGET_SRAM0,
+                                     loaded_regions[sb.random_range(0, 5)]);
     first           = sb.config_value(refused_address);
     write_word(refused_address, ~first, "load with bypass clear");
     read_word(refused_address, "read with bypass clear");
@@ -455,7 +460,7 @@ module dpd_tb;
     // Refused transfers: sizes, alignment and unmapped addresses
     for (int size = 0; size < 8; size++) begin
       if (size != 2) begin
-        transfer      = write_of(config_address(5, TARGET_TABLE1, 3), 32'h12);
+        transfer      = write_of(config_address(13, TARGET_TABLE1, 3), 32'h12);
         transfer.size = 3'(size);
         queue_transfer(transfer);
         transfer      = read_of(32'h4);
@@ -479,7 +484,7 @@ module dpd_tb;
     end
     run_queue("unmapped");
     read_word(32'h4, "CONTROL after refused transfers");
-    read_word(config_address(5, TARGET_TABLE1, 3), "table after refused write");
+    read_word(config_address(13, TARGET_TABLE1, 3), "table after refused write");
     read_word(config_address(7, TARGET_WEIGHTS, 5), "weight after unmapped write");
 
     // Correction on with whatever the loads left
