@@ -20,6 +20,7 @@ L04    lane   551701b   global route       -1.5    -5.9     +8.9     0         \
 T02    dpd    551701b   routed (estimate)  -107.5  -842     -76.8    0         0      1,190 own   stand-in partition views
 L05    lane   551701b   detailed route     \-      \-       \-      0         17     4,540       stopped in iteration 9
 L06    lane   551701b   detailed route     \-      \-       \-      0         17     4,540       restart, 14 threads
+L07    lane   9b8d05c   GDS, sign-off      -3.0    -4.5     +4.4     0         0      4,550       hold SS -8.0, six checks fail
 =====  =====  ========  =================  ======  =======  ======  ========  =====  ==========  ==========================
 
 2. Records
@@ -181,6 +182,55 @@ so it stalled at the same 17 violations as L05, and it was still in its
 ninth iteration when this record was written. Two runs ending on the same
 count point at a fixed cause in the placement or the pin access rather than at
 the router's effort. The router writes its violation report only at the end,
-so the locations were not read, and no routing change has been made yet. The
-next step is to let the route end, read the report and fix the cause, or to
-repair the markers as a scripted stage on the routed database.
+so the locations were not read in L06. The report of iteration 5, written in
+L06's folder, was read afterwards (record L07).
+
+2.8 L07: the partition's first clean route and first full sign-off
+-------------------------------------------------------------------
+
+The iteration-5 report of L06 put every violation on a clock gate's output
+net (``entry[N].gated_clk``) or next to it, and two on ``scan_en``. The tree
+builder had given those 152 nets the root's non-default rule (double width
+and spacing), because ``post_cts.tcl`` removes the buffer behind each gate.
+At the packed flops' M2 pins that spacing cannot be met:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:strip\[2\].u_datapath/_1784_ net:strip\[2\].u_tables/entry\[23\].gated_clk
+   violation type: Metal Spacing
+     srcs: inst:strip\[0\].u_tables/entry\[9\].value\[3\]$_DFF_P_ net:strip\[0\].u_tables/entry\[9\].gated_clk
+
+``pre_drt.tcl`` takes the rule off every net that a clock gate drives, ahead
+of detailed route, and keeps it on the trunk. From the same ``5_1_grt.odb``
+the route then ended clean in six iterations (8,843, 1,196, ... 1, 0), and
+fill, the final report and GDS followed. The partition's views were written
+from it, one corner a session.
+
+The extracted layout at each corner alone (``make lane-corners``):
+
+==========  =============  ============
+Corner      Setup WNS      Hold WNS
+==========  =============  ============
+SS          -3.0 ps        -8.0 ps
+FF          +92.0 ps       +4.4 ps
+==========  =============  ============
+
+The first full run of the sign-off command on ``lane`` failed six checks.
+Each is listed in the following table with its cause.
+
+============  ==========================================  ==============================================
+Check         Worst item                                  Cause
+============  ==========================================  ==============================================
+electrical    slew 46 ns on 3,980 ``SE`` pins             the functional SDC holds ``scan_en`` at 0 during
+                                                          placement repair, so its net was never buffered
+clocks        97 ps at TT on gated flops (limit 60)       each ``ICGx1`` drives its eight flops directly
+slack         setup -3.0 ps at ``win_data[31]``, and      hold is repaired only at FF, and the gated
+              hold -8.0 ps at SS on four scan inputs      flops' later clock costs scan inputs at SS
+ir            2.09% on VDD, 2.01% on VSS (limit 1%)       each SRAM (3.2 mW) fed through one M5 strap
+gatesim       ``test=loads`` seeds 1 and 2                the bench read never-loaded words as zero
+record        no row in ``runs/signoff.csv``              first run
+============  ==========================================  ==============================================
+
+Every other check passed, among them lvs, drc (on 36 of 110 windows, as the
+command draws them), routing, equiv, crossings and the mutants.

@@ -80,6 +80,7 @@ export PDN_TCL             = $(LANE_FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(LANE_FLOW_DIR)/resize_pre.tcl
 
 # ============================================================================
 # Clock tree and repair

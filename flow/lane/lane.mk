@@ -59,8 +59,10 @@ lane-route: lane-cts
 	  LANE_INPUT=$(LANE_RESULTS)/4_cts.odb LANE_OUTPUT=$(LANE_RESULTS)/4_cts.odb
 	$(LANE_ORFS) do-route
 
+# The stages are named, because ORFS's own finish target saw the global route
+# as stale after the repair passes and routed the partition again.
 lane-final: lane-route
-	$(LANE_ORFS) finish
+	$(LANE_ORFS) do-finish do-gds
 
 # ============================================================================
 # Checks and reports

@@ -32,9 +32,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAMs
 # ============================================================================
 
-# The macro supply runs in horizontal M4 bars, which the core M5 straps cross
-# at a pitch narrower than the macro, so every SRAM is joined to at least one
-# strap pair of each net.
+# The macro supply runs in horizontal M4 bars. Each SRAM gets four M5 strap
+# pairs of its own, which take the place of the core straps over it and drop
+# onto the core M6 straps. With the one core strap pair that crossed each
+# macro before, its 3.2 mW came through a single via column and dropped 2.1%
+# (run L07).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x21 \
   -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 1.6
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

@@ -77,6 +77,23 @@ foreach inst $chain_buffers {
 utl::report "Removed [llength $gated_buffers] buffers behind clock gates and [llength $chain_buffers] delay buffers"
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+
+# A gate that drives its eight flops directly gave them 97 ps of clock slew
+# at TT with the x1 cell of the RTL, over the 60 ps limit. Every gate is
+# sized up to the LVT x3 cell, which has the same function and pins.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+utl::report "Sized up $gates clock gates"
+
+# ============================================================================
 # SRAM clocks
 # ============================================================================
 

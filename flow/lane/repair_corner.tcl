@@ -36,11 +36,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ============================================================================
 
 # Setup repair keeps every buffer, since the hold buffers are invisible at the
-# slow corner alone.
+# slow corner alone. Sign-off checks hold at SS too, where the gated flops'
+# later clock left four scan inputs 8 ps short (run L07), so the slow pass
+# repairs hold after setup. Both slow repairs keep a 5 ps margin for the move
+# from global-route wires to the extracted layout.
 if {$corner eq "fast"} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 } else {
-  repair_timing -setup -skip_buffer_removal -repair_tns 100 -verbose
+  repair_timing -setup -skip_buffer_removal -repair_tns 100 -setup_margin 5 -verbose
+  repair_timing -hold -hold_margin 5 -verbose
 }
 
 set_placement_padding -global \

@@ -1,0 +1,11 @@
+# ============================================================================
+# resize_pre.tcl  Scan enable freed for placement repair
+# ============================================================================
+
+# The functional SDC holds scan_en at 0, which left its 3,980 loads on one
+# unbuffered net (46 ns of slew at sign-off). It is freed here, where
+# repair_design builds the enable's buffer tree.
+unset_case_analysis [get_ports scan_en]
+
+# Sign-off times scan_en only in shift, at 10 ns.
+set_false_path -setup -from [get_ports scan_en]
