@@ -9,7 +9,7 @@ LANE_ORFS    := $(MAKE) -C $(FLOW_HOME) --no-print-directory \
                 WORK_HOME=$(LANE_WORK) NUM_CORES=8
 
 .PHONY: lane-synth lane-floorplan lane-place lane-check lane-timing \
-        lane-image lane-cts lane-route lane-final lane-corners lane-views \
+        lane-image lane-cts lane-route lane-final lane-eco lane-corners lane-views \
         lane-final-image lane-clean
 
 # ============================================================================
@@ -60,9 +60,14 @@ lane-route: lane-cts
 	$(LANE_ORFS) do-route
 
 # The stages are named, because ORFS's own finish target saw the global route
-# as stale after the repair passes and routed the partition again.
+# as stale after the repair passes and routed the partition again. The ECO
+# stage then repairs what setup the extracted layout still misses, in two
+# rounds, because the first round estimates the wires of the nets it resizes
+# and left an input port 1.1 ps short (run L10).
 lane-final: lane-route
 	$(LANE_ORFS) do-finish do-gds
+	$(MAKE) --no-print-directory lane-eco
+	$(MAKE) --no-print-directory lane-eco
 
 # ============================================================================
 # Checks and reports
@@ -88,6 +93,14 @@ lane-image:
 # example make lane-corners LANE_STAGE=4_cts. The final stage is read with
 # its extracted wires.
 LANE_STAGE ?= 6_final
+
+# Setup repair by resizing on the routed layout, written back as the filled
+# database so that the final report and GDS follow from it.
+lane-eco:
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  LANE_INPUT=$(LANE_RESULTS)/6_final.odb LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	  LANE_OUTPUT=$(LANE_RESULTS)/6_1_fill.odb
+	$(LANE_ORFS) do-6_report do-gds
 
 lane-corners:
 	for corner in slow fast; do \

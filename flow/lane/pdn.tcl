@@ -17,11 +17,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ============================================================================
 
 # M6 straps are the partition's supply pins, joined by the top through M7.
+# The M5 pitch of 2.7 um puts a strap pair in every channel between the
+# SRAMs. At 5.4 um the rows of one channel were fed along their rails from
+# its ends and dropped 1.33% (run L09).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,0 +1,86 @@
+# ============================================================================
+# eco.tcl  Setup repair on the routed partition, slow corner
+# ============================================================================
+
+define_corners slow
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+read_db $::env(LANE_INPUT)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(LANE_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Cells are only resized, so no new net needs a route of its own. Every cell
+# that changes master or place gets its nets routed again.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -sequence "sizeup,swap" -verbose
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+set changed 0
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "ECO: $changed cells changed, [dict size $nets] nets to route again"
+if {$changed == 0} {
+  utl::report "ECO: nothing to repair"
+}
+
+# ============================================================================
+# Route
+# ============================================================================
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 0
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set markers [detailed_route_num_drvs]
+utl::report "ECO: $markers routing violations"
+if {$markers > 0} {
+  error "ECO route ended with $markers violations"
+}
+
+write_db $::env(LANE_OUTPUT)
