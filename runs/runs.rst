@@ -21,6 +21,9 @@ T02    dpd    551701b   routed (estimate)  -107.5  -842     -76.8    0         0
 L05    lane   551701b   detailed route     \-      \-       \-      0         17     4,540       stopped in iteration 9
 L06    lane   551701b   detailed route     \-      \-       \-      0         17     4,540       restart, 14 threads
 L07    lane   9b8d05c   GDS, sign-off      -3.0    -4.5     +4.4     0         0      4,550       hold SS -8.0, six checks fail
+L08    lane   1661656   GDS                -15.8   -16.2    +6.2     0         0      4,596       L07 grid, ECO tried
+L09    lane   1661656   GDS, sign-off      +1.2    0        +5.2     0         0      4,607       fails ir only, 1.33%
+L10    lane   6f7ddc9   GDS, sign-off      +3.9    0        +5.2     0         0      4,624       SIGNOFF PASS, 2 ECO rounds
 =====  =====  ========  =================  ======  =======  ======  ========  =====  ==========  ==========================
 
 2. Records
@@ -234,3 +237,99 @@ record        no row in ``runs/signoff.csv``              first run
 
 Every other check passed, among them lvs, drc (on 36 of 110 windows, as the
 command draws them), routing, equiv, crossings and the mutants.
+
+2.9 L08: scan enable, clock gates and hold at SS
+------------------------------------------------
+
+L08 restarted from placement repair with ``scan_en`` freed for
+``repair_design`` (``resize_pre.tcl``), the clock gates sized up to
+``ICGx3_ASAP7_75t_L`` after the tree, and a hold pass at SS with 5 ps of
+margin after the setup pass at SS. Its floorplan and power grid were L07's.
+The gated flops now arrive before the others, and the spread fell from 52.5
+to 34.8 ps at SS.
+
+==========================  =============  =============
+Extracted, each corner      L07            L08
+==========================  =============  =============
+setup SS                    -3.0 ps        -15.8 ps
+hold SS                     -8.0 ps        +18.4 ps
+hold FF                     +4.4 ps        +6.2 ps
+gated flops, mean SS        213.2 ps       179.5 ps
+clock spread SS             52.5 ps        34.8 ps
+==========================  =============  =============
+
+The setup miss is the ``win_valid`` input, whose port buffer drives a long
+wire (19.8 fF, 124 ps of slew) to the AND gate ahead of ``valid_l1``. The
+routed database was used to try ``eco.tcl``, the scripted ECO stage: with
+the SPEF of the final report and the slow corner alone, ``repair_timing``
+resized 21 cells (estimated WNS +5.1 ps), detailed placement moved 71 cells
+in all, the 128 nets on them were routed again, and the router ended with no
+violation. That result was not extracted or signed off, because L09 replaced
+the floorplan.
+
+2.10 L09: SRAM straps, and the partition's sign-off down to IR
+----------------------------------------------------------------
+
+L09 ran from the floorplan with L08's changes and four M5 strap pairs over
+each SRAM, joined to its M4 bars and to the core M6 straps. The route ended
+clean in five iterations (8,432, 1,122, 735, 11, 0). The sign-off command
+passed every check but ``ir``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  gatesim      14 of 14 items passed
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 1.0809 % (at most 1), 7.57 mV at clkbuf_leaf_92_clk_regs (90.558, 91.53)
+         fail drop/VSS: 1.3296 % (at most 1), 9.31 mV at clkbuf_leaf_92_clk_regs (90.558, 91.26)
+   figures: ... setup_slack_ns=0.001195 hold_slack_ns=0.005191 ... power_mw=48.433
+
+The SRAMs no longer show in the drop map. The worst cells sit in the rows
+above the last M6 strap pair, in the channel between the two SRAMs of strip
+3, where the core M5 pitch of 5.4 um left no strap pair. The rows there are
+fed along their rails from the channel's ends.
+
+2.11 L10: M5 at 2.7 um and the ECO stage
+----------------------------------------
+
+L10 halved the core M5 pitch to 2.7 um, which puts a strap pair in every
+channel between the SRAMs. The route took eight iterations (9,317, 1,257,
+997, 70, 12, 7, 7, 0), against five in L09, because the denser straps crowd
+the M3 and V3 access around them. The extracted layout missed setup at SS by
+2.8 ps on the port paths, so ``lane-final`` now ends with the ECO stage
+(``eco.tcl``), which resizes cells with the slow corner alone and routes the
+changed nets again.
+
+===============================  =============  =============  =============
+Extracted, each corner           routed         ECO round 1    ECO round 2
+===============================  =============  =============  =============
+setup SS                         -2.8 ps        -1.1 ps        +3.9 ps
+hold SS                          +15.8 ps       +15.1 ps       +15.2 ps
+hold FF                          +5.3 ps        +5.1 ps        +5.2 ps
+cells changed, nets rerouted     \-             134, 204       97, 161
+===============================  =============  =============  =============
+
+The first round worked from its own estimate of the wires of the nets it
+resized, and left ``win_data[45]`` 1.1 ps short through its five hold
+buffers. The second round read the first round's extracted wires, and both
+rounds routed clean. ``lane-final`` runs both rounds.
+
+The sign-off command then passed every check on ``lane`` (``SIGNOFF PASS
+lane``, recorded in ``runs/signoff.csv``). Its main figures are listed in the
+following table.
+
+==================================  ==========================================
+Figure                              L10, sign-off
+==================================  ==========================================
+setup slack, SS / TT / FF           +3.9 / +66.9 / +97.6 ps
+hold slack, SS / TT / FF            +15.2 / +8.5 / +5.2 ps
+clock insertion (mean, SS)          175.6 ps
+clock skew, port skew (SS)          38.0 ps, 20.2 ps (limit 44.5 ps)
+clock slew at TT                    45.3 ps (limit 60 ps)
+static IR drop, VDD / VSS           0.42% / 0.41% (limit 1%)
+power at TT, workload               48.6 mW, 31.8 mW of it in the SRAMs
+cells, cell area                    32,179 cells, 4,624 um2 (49.9% of core)
+hold buffers, SLVT                  1.96% of cell area, 0 cells
+==================================  ==========================================

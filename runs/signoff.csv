@@ -1,0 +1,15 @@
+name,figure,value
+lane,bench_latency_cycles,13
+lane,bench_samples_per_cycle,32
+lane,cell_area_um2,4624.27
+lane,core_area_um2,9274.92
+lane,die_area_um2,9720.26
+lane,excepted_endpoints,0
+lane,exceptions,2
+lane,hold_slack_ns,0.005173
+lane,period_ns,0.889
+lane,power_mw,48.6016
+lane,setup_slack_ns,0.003895
+lane,synth_cells,31571
+lane,timed_endpoints,15850
+lane,wire_length_um,141000
