@@ -112,8 +112,18 @@ export DPD_LANE_CLOCK_LATENCY = 230
 # Repair
 # ============================================================================
 
+# Extracted wires are slower than the global route's estimate on the long
+# nets of the margins, where 61 pins ended over the 320 ps slew limit at SS
+# with no margin. Slew and capacitance are repaired with margins of 30% and 20%.
+export SLEW_MARGIN = 30
+export CAP_MARGIN  = 20
+
+# The DAC outputs lost 15 ps of setup between global route and extraction
+# behind a one-finger inverter, so setup is repaired to 20 ps. A hold margin
+# of 20 ps took 2,043 hold buffers, 12% of the top's cell area, so hold keeps
+# 10 ps, and post_cts.tcl adds margin only where the banks drift apart.
 export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 20
 
 # ============================================================================
 # Routing
@@ -131,7 +141,9 @@ export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(DPD_FLOW_DIR)/final_rc.tcl
 
 # The merged GDS takes each partition's layout from its view. Before the view
-# exists, LANE_GDS can be left empty and the partition cell stays empty.
+# exists, LANE_GDS can be left empty and the partition cell stays empty. The
+# SRAM macro has no layout in the PDK, so its cell inside the partition stays
+# empty too, and the merge would stop on it without this pattern.
 export LANE_GDS       ?= $(wildcard $(LANE_VIEWS)/lane.gds)
 export ADDITIONAL_GDS  = $(LANE_GDS)
-export GDS_ALLOW_EMPTY = $(if $(LANE_GDS),,lane)
+export GDS_ALLOW_EMPTY = $(if $(LANE_GDS),fakeram7_64x21,lane|fakeram7_64x21)

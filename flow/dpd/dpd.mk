@@ -6,13 +6,13 @@ FLOW_HOME   ?= /opt/orfs/flow
 DPD_WORK    := $(CURDIR)/build/dpd
 DPD_RESULTS := $(DPD_WORK)/results/asap7/dpd/base
 DPD_REPORTS := $(DPD_WORK)/reports/asap7/dpd/base
-DPD_CORES   ?= 4
+DPD_CORES   ?= 8
 
 DPD_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/dpd/config.mk WORK_HOME=$(DPD_WORK) NUM_CORES=$(DPD_CORES) \
   $(if $(LANE_LEF),LANE_LEF=$(abspath $(LANE_LEF)))
 
-.PHONY: dpd-netlist dpd-synth dpd-floorplan dpd-place dpd-check dpd-cts dpd-route dpd-final dpd-report \
+.PHONY: dpd-netlist dpd-synth dpd-floorplan dpd-place dpd-check dpd-cts dpd-route dpd-final dpd-eco dpd-report \
   dpd-image dpd-clean
 
 dpd-synth:
@@ -43,15 +43,46 @@ dpd-check: dpd-place
 # Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
 # Each stage writes its database under build/dpd, and make restarts from the
-# first stage whose inputs changed.
+# first stage whose inputs changed. The shift mode's hold is repaired on the
+# tree step's database, which then stands in for 4_cts.odb, so global route
+# starts again whenever the tree is rebuilt. The repair runs at the fast
+# corner and then at the slow corner, where the removal of rst_n at the reset
+# synchronizer was 4 ps short after the fast corner alone. A 25 ps margin at
+# the fast corner instead took 1,361 hold buffers on the reset bypass.
 dpd-cts:
 	$(DPD_ORFS) cts
+	$(MAKE) --no-print-directory $(DPD_RESULTS)/4_2_shift_hold.odb
 
-dpd-route:
+$(DPD_RESULTS)/4_2_shift_hold.odb: $(DPD_RESULTS)/4_1_cts.odb $(CURDIR)/constraints/dpd_shift.sdc
+	rm -f $@ $(DPD_RESULTS)/4_2_shift_hold_fast.odb
+	$(DPD_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dpd/repair_corner.tcl RUN_LOG_NAME_STEM=4_2_shift_hold_fast \
+	  DPD_REPAIR_CORNER=fast DPD_REPAIR_MARGIN=10 DPD_REPAIR_SDC=$(CURDIR)/constraints/dpd_shift.sdc \
+	  DPD_REPAIR_INPUT=$< DPD_REPAIR_OUTPUT=$(DPD_RESULTS)/4_2_shift_hold_fast.odb
+	test -f $(DPD_RESULTS)/4_2_shift_hold_fast.odb
+	$(DPD_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/dpd/repair_corner.tcl RUN_LOG_NAME_STEM=4_2_shift_hold_slow \
+	  DPD_REPAIR_CORNER=slow DPD_REPAIR_MARGIN=10 DPD_REPAIR_SDC=$(CURDIR)/constraints/dpd_shift.sdc \
+	  DPD_REPAIR_INPUT=$(DPD_RESULTS)/4_2_shift_hold_fast.odb DPD_REPAIR_OUTPUT=$@
+	test -f $@
+	cp $@ $(DPD_RESULTS)/4_cts.odb
+
+dpd-route: dpd-cts
 	$(DPD_ORFS) route
 
-dpd-final:
-	$(DPD_ORFS) finish
+# The final stages are named, since ORFS's finish target reruns every stage
+# older than a partition view. The ECO stage then repairs the setup that the
+# extracted layout still misses.
+dpd-final: dpd-route
+	$(DPD_ORFS) do-finish do-gds
+	$(MAKE) --no-print-directory dpd-eco
+
+# Slew and setup repair on the routed layout, written back as the filled
+# database so that the final report and GDS follow from it. Three pins of the
+# margins' long wires ended just over the 320 ps slew limit (run T03).
+dpd-eco:
+	$(DPD_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_INPUT=$(DPD_RESULTS)/6_final.odb ECO_SPEF=$(DPD_RESULTS)/6_final.spef \
+	  ECO_SDC=$(CURDIR)/constraints/dpd.sdc ECO_OUTPUT=$(DPD_RESULTS)/6_1_fill.odb ECO_SLEW_MARGIN=10
+	$(DPD_ORFS) do-6_report do-gds
 
 # Setup at the slow corner and hold at the fast corner, one corner a session
 DPD_STAGE ?= 6_final

@@ -16,16 +16,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Rails on M1 and M2 feed the cells in the margins and channels. M5 and M6
 # straps stop at the partition halos. M7 crosses the partitions north to south
-# and M8 and M9 form the mesh that the bumps land on.
+# and M8 and M9 form the mesh that the bumps land on. The bumps stand about
+# 50 um apart on each rail, and sign-off feeds each one at the M9 straps under
+# its pad. Sign-off draws each partition's current from the middle of its M6
+# supply pins, so the drop peaks at the partitions' centres and most of it is
+# in M7 and its vias. With 48 mW in every partition, M7 straps of 1.6 um took
+# the worst rail from 2.5% to 2.1%, and M8 and M9 at a pitch of 5.4 um had
+# taken it from 2.1% to 1.1% at an assumed 20 mW.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M7 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -42,10 +48,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Each partition brings its supply pins on M6. The top M7 straps that cross it
 # drop onto those pins. The halo keeps the top's own M5 and M6 straps clear of
-# the partition edge pins. Above and below a partition it equals the row halo
-# of 1 um, because M5 straps that stopped 2 um short left the rows next to
-# the partition fed only along their rails (40% static drop in the centre
-# channel).
+# the partition edge pins. Above and below a partition it is 0.5 um, inside
+# the row halo of 1 um, so that the M5 straps also cross the outer rail of the
+# first row. With a halo of 1 um that rail was fed only along its length from
+# the margins' ends, and the north margin dropped 6.6%.
 define_pdn_grid -name partition -macro -cells lane -voltage_domains CORE \
-  -orient {R0 R180} -halo {2.0 1.0 2.0 1.0} -grid_over_boundary
+  -orient {R0 R180} -halo {2.0 0.5 2.0 0.5} -grid_over_boundary
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -95,10 +95,44 @@ place_on_edge [lreverse $ahb_ports] south $ahb_east \
 place_on_edge clk   south $centre $centre
 place_on_edge rst_n south [expr { $centre - 2.0 }] [expr { $centre - 2.0 }]
 
-set test_ports [concat test_mode scan_en [bus_bits scan_in 18] [bus_bits scan_out 18]]
+set test_ports {test_mode scan_en scan_in[16] scan_out[16] scan_in[17] scan_out[17]}
 set test_west  [expr { $centre + 4.0 }]
 place_on_edge $test_ports south $test_west \
   [expr { $test_west + ([llength $test_ports] - 1) * $south_pitch }]
+
+# ----------------------------------------------------------------------------
+# South edge: partition chains below their columns
+# ----------------------------------------------------------------------------
+# Both partitions of a column bring their scan pins to the centre channel
+# near the column's middle. Their top ports sit on the south edge below that
+# point, so each chain runs straight south across one partition. From ports
+# beside the clock pin, the chains of the outer columns ran 150 um along the
+# channel as well and missed the half-period budget of scan_out by 44 ps.
+# Column 1's ports go west of the AHB-Lite ports, which cover its middle.
+set lane_master [[ord::get_db] findMaster lane]
+set lane_width  [ord::dbu_to_microns [$lane_master getWidth]]
+set row_channel $::env(DPD_ROW_CHANNEL)
+set west_x      [expr { ($die_width - 4 * $lane_width - 3 * $row_channel) / 2 }]
+set ahb_west    [expr { $ahb_east - ([llength $ahb_ports] - 1) * $south_pitch }]
+
+set chain_count 0
+foreach column {0 1 2 3} {
+  set chain_ports {}
+  foreach partition [list $column [expr { 7 - $column }]] {
+    foreach chain {0 1} {
+      set index [expr { 2 * $partition + $chain }]
+      lappend chain_ports "scan_in\[$index\]" "scan_out\[$index\]"
+    }
+  }
+  set span   [expr { ([llength $chain_ports] - 1) * $south_pitch }]
+  set middle [expr { $west_x + $column * ($lane_width + $row_channel) + $lane_width / 2 }]
+  set first  [expr { $middle - $span / 2 }]
+  if { $first + $span > $ahb_west - 2.0 && $first < $ahb_east + 2.0 } {
+    set first [expr { $ahb_west - 4.0 - $span }]
+  }
+  place_on_edge $chain_ports south $first [expr { $first + $span }]
+  incr chain_count [llength $chain_ports]
+}
 
 # ----------------------------------------------------------------------------
 # Every port placed
@@ -115,4 +149,4 @@ foreach bterm [$block getBTerms] {
 if { [llength $unplaced] > 0 } {
   utl::error FLW 905 "Ports without a pin: $unplaced"
 }
-puts "Pins placed: [llength $west_ports] west, 256 east, [expr { [llength $ahb_ports] + 2 + [llength $test_ports] }] south"
+puts "Pins placed: [llength $west_ports] west, 256 east, [expr { [llength $ahb_ports] + 2 + [llength $test_ports] + $chain_count }] south"

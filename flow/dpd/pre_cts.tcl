@@ -84,21 +84,22 @@ foreach column {0 1 2 3} {
 }
 
 # ----------------------------------------------------------------------------
-# Taps of the top's own registers
+# Banks of the top's own registers
 # ----------------------------------------------------------------------------
-# One tree from the centre left the margin banks on 100 um wires from buffers
-# that the partitions had pushed into the centre channel, 190 ps behind the
-# configuration ports. Each register bank therefore gets a tap of its own at
-# its centroid, and the tree builder only builds the short tree under each
-# tap. The banks of a column are fed from a buffer beside the column's H-tree
-# buffer, and post_cts.tcl adds delay ahead of each tap to match the
-# partitions' internal insertion. A tap must not be a cell of the tree
-# builder's buffer list, or it takes the net as built and skips it (CTS-0105).
-proc bank_column { bank } {
-  if { [regexp {^(window|config)([0-9])$} $bank -> kind partition] } {
+# Each register bank gets a tap of its own at its centroid, and the tree
+# builder only builds the short tree under each tap. The T1 and T3 bands run
+# the whole height of the die, so each is split at the centre channel, and the
+# ungrouped registers are split between the centre channel and the south
+# margin, where the engine's result registers sit beside the AHB-Lite slave.
+proc bank_feed { bank } {
+  if { [regexp {^window([0-9])$} $bank -> partition] } {
+    return [expr { $partition in {0 1 6 7} ? "west" : "east" }]
+  }
+  if { [regexp {^config([0-9])$} $bank -> partition] } {
     return [expr { $partition < 4 ? $partition : 7 - $partition }]
   }
-  return [dict get {input 0 output 3 core centre} $bank]
+  return [dict get {input_north 0 input_south 0 output_north 3 output_south 3
+    core centre core_south centre core_north centre} $bank]
 }
 
 foreach pin [get_pins -of_objects [get_nets clk_centre]] {
@@ -107,21 +108,52 @@ foreach pin [get_pins -of_objects [get_nets clk_centre]] {
   }
   set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set group [$inst getGroup]
-  set bank  [expr { $group eq "NULL" ? "core" : [$group getName] }]
-  lappend bank_pins($bank) $pin
   lassign [$inst getLocation] x y
+  set y [microns $y]
+  set half [expr { $y < $channel_y ? "south" : "north" }]
+  if { $group eq "NULL" } {
+    set bank [expr { $y < $channel_low ? "core_south" : $y > $channel_high ? "core_north" : "core" }]
+  } elseif { [$group getName] in {input output} } {
+    set bank [$group getName]_$half
+  } else {
+    set bank [$group getName]
+  }
+  lappend bank_pins($bank) $pin
+  lappend ::clock_bank_pins($bank) [get_full_name $pin]
   lappend bank_x($bank) [microns $x]
-  lappend bank_y($bank) [microns $y]
+  lappend bank_y($bank) $y
+}
+
+# ----------------------------------------------------------------------------
+# Feed, launch and tap of each bank
+# ----------------------------------------------------------------------------
+# A feed buffer beside each column's H-tree buffer, and one at each branch,
+# drives only the launch buffers next to it. Each launch buffer drives one
+# wire to its bank's tap, so a bank's arrival depends on its own wire alone.
+# A shared feed net to five taps had moved the banks' arrivals by up to
+# 100 ps between placement and extraction. The window banks are launched from
+# the branches, which stand over the vertical channels, because the router
+# takes a wire to the far margin up a channel and not over a partition. Their
+# wire then runs as the placement estimate draws it. post_cts.tcl adds delay
+# ahead of each launch buffer to match the partitions' internal insertion. A
+# tap must not be a cell of the tree builder's buffer list, or it takes the
+# net as built and skips it (CTS-0105).
+set feed_x(west)   $west_x
+set feed_x(east)   $east_x
+set feed_x(centre) $centre_x
+foreach column {0 1 2 3} {
+  set feed_x($column) $column_x($column)
 }
 
 set db [ord::get_db]
-foreach column {0 1 2 3} {
-  set feeder [odb::dbInst_create $block [$db findMaster $branch_cell] clk_feed_buffer_$column]
-  set feed_net [odb::dbNet_create $block clk_feed_$column]
+foreach feed {0 1 2 3 west east} {
+  set feeder [odb::dbInst_create $block [$db findMaster $branch_cell] clk_feed_buffer_$feed]
+  set feed_net [odb::dbNet_create $block clk_feed_$feed]
   $feed_net setSigType CLOCK
-  [$feeder findITerm A] connect [$block findNet [expr { $column < 2 ? "clk_branch_west" : "clk_branch_east" }]]
+  set branch [expr { $feed in {0 1 west} ? "clk_branch_west" : "clk_branch_east" }]
+  [$feeder findITerm A] connect [$block findNet $branch]
   [$feeder findITerm Y] connect $feed_net
-  $feeder setLocation [expr { round(($column_x($column)) * $dbu) }] [expr { round(($channel_y - 1.0) * $dbu) }]
+  $feeder setLocation [expr { round($feed_x($feed) * $dbu) }] [expr { round(($channel_y - 1.0) * $dbu) }]
   $feeder setPlacementStatus PLACED
 }
 
@@ -130,12 +162,14 @@ foreach bank [lsort -dictionary [array names bank_pins]] {
   set count [llength $bank_pins($bank)]
   set x [expr { [tcl::mathop::+ {*}$bank_x($bank)] / $count }]
   set y [expr { [tcl::mathop::+ {*}$bank_y($bank)] / $count }]
-  set column [bank_column $bank]
-  set feed [expr { $column eq "centre" ? "clk_centre" : "clk_feed_$column" }]
-  clock_buffer clk_tap_$bank $feed clk_top_$bank -buffer_cell $trunk_cell \
+  set feed [bank_feed $bank]
+  set feed_net [expr { $feed eq "centre" ? "clk_centre" : "clk_feed_$feed" }]
+  clock_buffer clk_tap_$bank $feed_net clk_top_$bank -buffer_cell $trunk_cell \
     -location [list $x $y] -load_pins $bank_pins($bank) -load_pins_on_diff_nets
+  clock_buffer clk_launch_buffer_$bank $feed_net clk_launch_$bank -buffer_cell $branch_cell \
+    -location [list $feed_x($feed) [expr { $channel_y - 1.0 }]] -load_pins [get_pins clk_tap_$bank/A]
   lappend tap_nets clk_top_$bank
-  utl::report [format "Tap clk_top_%-8s %4d registers at (%7.1f, %7.1f) um from %s" $bank $count $x $y $feed]
+  utl::report [format "Tap clk_top_%-12s %4d registers at (%7.1f, %7.1f) um from %s" $bank $count $x $y $feed_net]
 }
 
 # The tree builder reads its net list from here, with the fabric clock.

@@ -13,8 +13,6 @@ foreach library [expr { $corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST
   read_liberty $library
 }
 read_db $::env(REPORT_ODB)
-set ::clock_tree_built [expr { [get_cells -quiet clk_trunk_south] ne "" }]
-read_sdc $::env(DPD_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(DPD_FLOW_DIR)/final_rc.tcl
 if { [file exists $::env(REPORT_SPEF)] } {
@@ -26,6 +24,11 @@ if { [file exists $::env(REPORT_SPEF)] } {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+
+# The SDC is read after the wires, as sign-off reads it, because the port
+# budgets count from the register nearest the mean arrival on these wires.
+set ::clock_tree_built [expr { [get_cells -quiet clk_trunk_south] ne "" }]
+read_sdc $::env(DPD_SDC)
 
 puts "Stage [file rootname [file tail $::env(REPORT_ODB)]], corner $corner, parasitics $parasitics"
 if { [get_lib_cells -quiet */lane] eq "" } {
@@ -101,4 +104,17 @@ if { $::clock_tree_built } {
   arrival_summary "clk partition pins" $partition_pins
   arrival_summary "clk top registers" $core_registers
   arrival_summary "HCLK registers" [all_registers -clock HCLK -clock_pins]
+
+  # Each bank's leaf nets carry the name of its tap net, clk_top_BANK.
+  foreach pin $core_registers {
+    if { [regexp {clk_top_([a-z_]+[0-9]?)$} [get_full_name [get_nets -of_objects $pin]] -> bank] } {
+      lappend bank_pins($bank) $pin
+    } else {
+      lappend bank_pins(other) $pin
+    }
+  }
+  puts "\nClock arrival by bank, late, at $corner"
+  foreach bank [lsort -dictionary [array names bank_pins]] {
+    arrival_summary "  $bank" $bank_pins($bank)
+  }
 }

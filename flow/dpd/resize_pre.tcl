@@ -12,3 +12,10 @@ unset_case_analysis [get_ports scan_en]
 # Setup from scan_en is a shift-mode path at 10 ns, so the flow does not
 # time it at the core period. Sign-off holds scan_en constant in func.
 set_false_path -setup -from [get_ports scan_en]
+
+# test_mode is held in both modes, so sign-off times no path from it, but it
+# reaches the eight partitions and the reset bypass across the die. Freed and
+# untimed here, it gets buffered like any other net. Held, it ran unbuffered
+# from its pin and left 700 ps of slew at the reset bypass.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]

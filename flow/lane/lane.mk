@@ -97,9 +97,9 @@ LANE_STAGE ?= 6_final
 # Setup repair by resizing on the routed layout, written back as the filled
 # database so that the final report and GDS follow from it.
 lane-eco:
-	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  LANE_INPUT=$(LANE_RESULTS)/6_final.odb LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
-	  LANE_OUTPUT=$(LANE_RESULTS)/6_1_fill.odb
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_INPUT=$(LANE_RESULTS)/6_final.odb ECO_SPEF=$(LANE_RESULTS)/6_final.spef \
+	  ECO_SDC=$(CURDIR)/constraints/lane.sdc ECO_OUTPUT=$(LANE_RESULTS)/6_1_fill.odb
 	$(LANE_ORFS) do-6_report do-gds
 
 lane-corners:

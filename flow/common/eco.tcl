@@ -1,18 +1,17 @@
 # ============================================================================
-# eco.tcl  Setup repair on the routed partition, slow corner
+# eco.tcl  Setup repair on a routed level, slow corner
 # ============================================================================
 
 define_corners slow
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
 }
-read_db $::env(LANE_INPUT)
+read_db $::env(ECO_INPUT)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(LANE_SPEF)
+read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(LANE_SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
+read_sdc $::env(ECO_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -23,8 +22,8 @@ report_worst_slack -min -digits 1
 # Repair
 # ============================================================================
 
-# Cells are only resized, so no new net needs a route of its own. Every cell
-# that changes master or place gets its nets routed again.
+# Every cell that is new, or changes master or place, gets its nets routed
+# again.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -32,6 +31,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+}
 repair_timing -setup -setup_margin 5 -sequence "sizeup,swap" -verbose
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -43,10 +45,8 @@ set changed 0
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
-    continue
-  }
-  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![dict exists $before $name] ||
+      [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -83,4 +83,4 @@ if {$markers > 0} {
   error "ECO route ended with $markers violations"
 }
 
-write_db $::env(LANE_OUTPUT)
+write_db $::env(ECO_OUTPUT)
