@@ -33,6 +33,37 @@ remove_fillers
 global_route -start_incremental
 if {[info exists ::env(ECO_SLEW_MARGIN)]} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+
+  # repair_design judges a long wire by its own estimate, which passed a
+  # margin wire that the extracted SPEF puts at 336 ps (run T03). Each input
+  # still over its limit gets a buffer halfway along its wire.
+  with_output_to_variable slew_report { report_check_types -max_slew -violators }
+  set count 0
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set load [$block findITerm $name]
+    if {$load eq "NULL" || ![$load isInputSignal]} {
+      continue
+    }
+    set net [$load getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$load getAvgXY] found load_x load_y
+    set x [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]]
+    set y [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]
+    # Without explicit names insert_buffer crashes in this build.
+    incr count
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$net getName] \
+      -load_pins [list [get_pins $name]] -location [list $x $y] \
+      -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    utl::report "ECO: buffer at ($x, $y) ahead of $name"
+  }
 }
 repair_timing -setup -setup_margin 5 -sequence "sizeup,swap" -verbose
 set_placement_padding -global \
@@ -63,8 +94,15 @@ dict for {name net} $nets {
   }
 }
 utl::report "ECO: $changed cells changed, [dict size $nets] nets to route again"
+
+# A round with nothing to repair writes its input back, with the fill that
+# remove_fillers took out.
 if {$changed == 0} {
   utl::report "ECO: nothing to repair"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(ECO_OUTPUT)
+  exit
 }
 
 # ============================================================================

@@ -69,10 +69,12 @@ dpd-route: dpd-cts
 	$(DPD_ORFS) route
 
 # The final stages are named, since ORFS's finish target reruns every stage
-# older than a partition view. The ECO stage then repairs the setup that the
-# extracted layout still misses.
+# older than a partition view. Two rounds of the ECO stage then repair the
+# slew and setup that the extracted layout still misses. After the first
+# round one pin of a rerouted margin wire still read 336 ps (run T03).
 dpd-final: dpd-route
 	$(DPD_ORFS) do-finish do-gds
+	$(MAKE) --no-print-directory dpd-eco
 	$(MAKE) --no-print-directory dpd-eco
 
 # Slew and setup repair on the routed layout, written back as the filled
