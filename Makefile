@@ -84,5 +84,23 @@ ci:
 signoff:
 	scripts/signoff.sh
 
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels, from the last final run
+# ----------------------------------------------------------------------------
+HANDOFF      := build/handoff
+DPD_FINAL    := build/dpd/results/asap7/dpd/base
+LANE_VIEWDIR := build/lane/views
+
+handoff:
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(DPD_FINAL)/6_final.gds $(HANDOFF)/dpd.gds
+	cp $(DPD_FINAL)/6_final.v $(HANDOFF)/dpd.v
+	cp $(DPD_FINAL)/6_final.spef $(HANDOFF)/dpd.spef
+	ABSTRACT_ODB=$(DPD_FINAL)/6_final.odb ABSTRACT_LEF=$(HANDOFF)/dpd.lef \
+	  openroad -no_init -exit -threads 1 flow/dpd/abstract.tcl
+	cp $(LANE_VIEWDIR)/lane.gds $(LANE_VIEWDIR)/lane.lef $(LANE_VIEWDIR)/lane.v \
+	  $(LANE_VIEWDIR)/lane.spef $(LANE_VIEWDIR)/lane_*.lib $(HANDOFF)/
+	cp constraints/dpd.sdc constraints/dpd_shift.sdc constraints/lane.sdc constraints/lane_shift.sdc $(HANDOFF)/
+
 clean:
 	rm -rf build/sim build/model

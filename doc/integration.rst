@@ -16,7 +16,8 @@ GDS               ``dpd`` with the eight partitions merged, and ``lane`` alone
 LEF               abstract of ``dpd`` and of ``lane``
 Liberty           ``lane`` timing view, one file for each corner
 netlist           final Verilog of ``dpd`` and ``lane``
-SPEF              extracted parasitics of each level, for each corner
+SPEF              extracted parasitics of each level (one RC set serves every
+                  corner)
 SDC               ``func`` and ``shift`` constraints of each level
 ================  ===========================================================
 
