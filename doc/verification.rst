@@ -54,8 +54,9 @@ read words that the load has written.
 2. Coverage and mutants
 =======================
 
-Line and branch coverage over all runs passes the sign-off bar of 90%. The
-engine's state that holds a load until bypass settles is reached only when
+Line and branch coverage over all runs passes the sign-off bar of 90%:
+100% of lines and branches in ``lane`` (run L10), 95.3% of lines and 92.0%
+of branches in ``dpd`` (run T03). The engine's state that holds a load until bypass settles is reached only when
 the two clocks run at equal speed, because at 889 ps and 2.0 ns every load
 arrives more than 13 core cycles after bypass is set.
 
@@ -75,6 +76,11 @@ lane 31                                              and the code register is cl
                                                      directly, so the stage holds zeros after
                                                      9 reset cycles, and the minimum reset is
                                                      12 cycles
+``lane_datapath``: reset of ``slot_bypass`` lost in  a core reset sets ``CONTROL.BYPASS``, so
+lanes 0, 2 and 3 in the partition.s own draw      the register shifts in ones during reset
+                                                     and is all ones after 8 cycles, as its
+                                                     reset would leave it, within the minimum
+                                                     reset of 12 cycles
 ===================================================  ========================================
 
 3. Own checks

@@ -24,6 +24,8 @@ L07    lane   9b8d05c   GDS, sign-off      -3.0    -4.5     +4.4     0         0
 L08    lane   1661656   GDS                -15.8   -16.2    +6.2     0         0      4,596       L07 grid, ECO tried
 L09    lane   1661656   GDS, sign-off      +1.2    0        +5.2     0         0      4,607       fails ir only, 1.33%
 L10    lane   6f7ddc9   GDS, sign-off      +3.9    0        +5.2     0         0      4,624       SIGNOFF PASS, 2 ECO rounds
+T03    dpd    1bee637   GDS, sign-off      +5.8    0        +1.8     0         166    1,250 own   DRC, electrical fail
+T04    dpd    aa63dc9   global route       -11.0   \-       \-       0         \-     \-           hold repair stalled
 =====  =====  ========  =================  ======  =======  ======  ========  =====  ==========  ==========================
 
 2. Records
@@ -330,6 +332,104 @@ clock skew, port skew (SS)          38.0 ps, 20.2 ps (limit 44.5 ps)
 clock slew at TT                    45.3 ps (limit 60 ps)
 static IR drop, VDD / VSS           0.42% / 0.41% (limit 1%)
 power at TT, workload               48.6 mW, 31.8 mW of it in the SRAMs
-cells, cell area                    32,179 cells, 4,624 um2 (49.9% of core)
+cells, cell area                    32,411 placed, 4,624 um2, 55.8% used
 hold buffers, SLVT                  1.96% of cell area, 0 cells
 ==================================  ==========================================
+
+2.12 T03: the top on the partition's final views
+------------------------------------------------
+
+T03 rebuilt the top from synthesis on the L10 views with 8 threads. The flow
+changes since T02 launch each register bank from its own buffer on a single
+wire, lead the T1 banks by 25 ps for hold on the sample inputs, repair
+shift-mode hold at FF and then at SS, put each partition's scan ports below
+its column, and carry M7 to M9 at a 5.4 um pitch with 1.6 um straps. Global
+route ended without overflow and detailed route in six iterations (2,091,
+197, 91, 5, 5, 0). The first ECO round fixed the one setup miss (-7.2 ps, a
+T1 to T2 path, found by a timing-only sign-off run) by resizing four cells,
+and put nine buffers on eleven nets for slew.
+
+The first full sign-off of the top, on the layout after that round, failed
+five checks and was stopped before its mutants ended. They are listed in the
+following table, with the timing-only run's setup miss.
+
+============  ==============================================  ==========================================
+Check         Worst item                                      Cause and fix
+============  ==============================================  ==========================================
+structure     11 constant and 34 unread AHB-Lite bits         unused by the register map, now listed
+crossings     88 unlisted crossings of the handshake          entries added for the synchronizers, the
+                                                              reset and the held data (qualified)
+electrical    slew 335.8 ps at ``wire5610/A`` (limit 320)     the resizer's own wire estimate passed it,
+                                                              so the ECO stage now buffers such pins
+ir            2.07% VDD, 2.10% VSS (limit 2%)                 partitions counted at 48.6 mW, with each
+                                                              SRAM at 3.98 mW (section 3.1)
+drc           166 x M7.W.2 (M7 at most 0.64 um wide)          1.6 um M7 straps, set to 0.544 um (T04)
+slack         setup -7.2 ps before the ECO round              four cells resized by the ECO stage
+============  ==============================================  ==========================================
+
+The full run of the sign-off command on the ECO'd layout then passed 27
+checks and failed two, drc (the M7.W.2 markers) and electrical (the one pin),
+with the structure and crossing entries in place and each partition taken at
+23.2 mW (section 3.1). Its main figures are listed in the following table.
+
+==================================  ==========================================
+Figure                              T03, sign-off
+==================================  ==========================================
+setup slack, SS / TT / FF           +5.8 / +73.9 / +111.2 ps
+hold slack, SS / TT / FF            +26.1 / +12.7 / +1.8 ps
+top register clock, mean at SS      372.2 ps, skew 76.1 ps
+port skew at SS                     43.4 ps (limit 44.45 ps)
+clock slew at TT                    26.2 ps (limit 60 ps)
+static IR drop, VDD / VSS           0.99% / 1.00% (limit 2%)
+power at TT                         197.4 mW, 185.6 mW of it in partitions
+coverage, lines / branches          95.3% / 92.0%
+top's own cells, cell area          8,813 placed, 1,250 um2
+==================================  ==========================================
+
+The clock report, run on this layout, measured
+455.8 ps of insertion and a spread of 102.4 ps over every ``clk`` sink. The
+earliest sinks are the T1 north bank (353.4 to 357.2 ps at SS), 26 ps ahead
+of the T1 south bank, and the latest are the partitions' SRAMs (455.8 ps).
+The flat timing script passed at both corners, with a worst setup slack of
++13.7 ps at SS and a worst hold slack of +1.8 ps at FF, both among the top's
+own registers. At FF the clock report measured 299.8 ps of insertion and a
+spread of 72.4 ps, and passed.
+
+2.13 T04: M7 within its width rule, stopped in global route
+-----------------------------------------------------------
+
+T04 ran the top from synthesis with M7 straps of 0.544 um and the ECO stage
+of two rounds. Its tree and shift-mode hold passes ended as T03's did (setup
++22.4 ps, hold +10.0 ps), but global route left 269,723 um of wire against
+249,902 um, ``repair_design`` inserted 498 buffers against 215, and the
+timing repair that follows ended setup at -11.0 ps (``scan_out[14]``). Its
+hold repair then stayed at -6.557 ps on ``u_engine.cfg_addr[68]`` from
+iteration 300 on for over ten minutes, and the run was stopped there. The
+cause was not read, so the committed grid with 0.544 um M7 straps has no
+layout yet, and the top's figures come from T03.
+
+3. Notes
+========
+
+3.1 SRAM power in the sign-off runs
+-----------------------------------
+
+The specification sets each SRAM at 0.8 mW at full read rate for IR
+analysis, and the limits give that figure to the sign-off command. The
+command adds it to what the kit's Liberty view of the SRAM states, 3.18 mW
+at the workload, so the partition's run counts each SRAM at 3.98 mW and the
+partition at 48.6 mW, of which 31.8 mW is SRAM. The partition's drop is
+judged at that power and passes (0.42%). The top takes each partition at
+23.2 mW, its own run's figure with the Liberty part of the SRAMs taken out
+(48.6 - 8 x 3.18).
+
+3.2 RTL freeze
+--------------
+
+The RTL is frozen at commit 585ce60, its last change (carry-save L4 and L9
+products, run L03). No run since has called for an RTL change: the
+partition and the top close timing without one, and the bench faults found
+in this period lay in the testbench. Coverage over the seven bench runs is
+100% of lines and branches in ``lane`` (run L10) and passes the 90% bar in
+``dpd`` (run T03). A later RTL change needs a reason from a report, a review
+or a failing test.

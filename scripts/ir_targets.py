@@ -25,8 +25,12 @@ def drops(path):
         report = json.loads(path.read_text())
     except json.JSONDecodeError as error:
         fail(f"{path} is not JSON: {error}")
+    # The run's figures hold plain numbers, the check's own figures hold
+    # dictionaries with a value.
     figure = report.get("figures", {}).get("ir_drop_pct")
-    if not isinstance(figure, dict) or not isinstance(figure.get("value"), (int, float)):
+    if isinstance(figure, dict):
+        figure = figure.get("value")
+    if not isinstance(figure, (int, float)):
         fail(f"{path} has no figure ir_drop_pct")
 
     rails = {}
@@ -38,7 +42,7 @@ def drops(path):
         if not value:
             fail(f"{path}: cannot read the drop of {name} from {item.get('text')!r}")
         rails[name[len("drop/"):]] = float(value.group(1))
-    return figure["value"], rails
+    return figure, rails
 
 
 def main():
