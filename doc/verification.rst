@@ -77,7 +77,7 @@ lane 31                                              and the code register is cl
                                                      9 reset cycles, and the minimum reset is
                                                      12 cycles
 ``lane_datapath``: reset of ``slot_bypass`` lost in  a core reset sets ``CONTROL.BYPASS``, so
-lanes 0, 2 and 3 in the partition.s own draw      the register shifts in ones during reset
+lanes 0, 2 and 3 of the partition's own draw         the register shifts in ones during reset
                                                      and is all ones after 8 cycles, as its
                                                      reset would leave it, within the minimum
                                                      reset of 12 cycles
