@@ -73,7 +73,9 @@ netlists and SPEFs.
 Open: the top's DRC and electrical checks (see Status); the clock report's
 skew of 102.4 ps over every `clk` sink, where the T1 north bank arrives
 26 ps ahead of the T1 south bank; the top's run on the committed grid (T04),
-which stopped in global-route hold repair. `make signoff` has not yet run
+which stopped in global-route hold repair; the scan shift simulation of the
+top's 18 chains, stopped by a 15-minute time-out before it ended (the
+partition's two chains pass). `make signoff` has not yet run
 end to end from a clean checkout: the partition's stages and views, the
 top's stages and each check were run on their own for L10 and T03. Sign-off counts each SRAM at the
 Liberty view's 3.18 mW plus the specified 0.8 mW, so the top is given each
