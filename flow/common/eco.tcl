@@ -43,6 +43,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# An edit round (ECO_EDIT_TCL) makes that script's edits and no repair; the
+# repair rounds follow it on a new extraction.
+set repair [expr {![info exists ::env(ECO_EDIT_TCL)]}]
+if {!$repair} {
+  source $::env(ECO_EDIT_TCL)
+}
 # Each input whose extracted slew is over ECO_SLEW_LIMIT (ps) at the slow
 # corner is mended on its own wire: a buffer that drives it is swapped for a
 # BUFx12f of its threshold, which keeps the wire and its extracted load, and
@@ -52,7 +58,7 @@ global_route -start_incremental
 # every pin of the top read under 20 ps of slew, and a margin wire at 339 ps
 # was left (run T05). A buffer halfway along that wire, behind its BUFx2
 # driver, then read 351 ps at its own input and cost 22 ps of setup.
-if {[info exists ::env(ECO_SLEW_LIMIT)]} {
+if {$repair && [info exists ::env(ECO_SLEW_LIMIT)]} {
   set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
   with_output_to_variable slew_report { report_check_types -max_slew -violators }
   set count 0
@@ -125,10 +131,12 @@ if {[info exists ::env(ECO_SLEW_LIMIT)]} {
   }
   utl::report "ECO: $count drivers resized or buffers added for $parsed pins over $::env(ECO_SLEW_LIMIT) ps"
 }
-if {"fast" in $corners} {
+if {$repair && "fast" in $corners} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
-repair_timing -setup -setup_margin 5 -sequence "sizeup,swap" -verbose
+if {$repair} {
+  repair_timing -setup -setup_margin 5 -sequence "sizeup,swap" -verbose
+}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

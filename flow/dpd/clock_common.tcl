@@ -107,3 +107,94 @@ proc read_flow_sdc { } {
   set_false_path -setup -from [get_ports scan_en]
   set_false_path -from [get_ports test_mode]
 }
+
+# ----------------------------------------------------------------------------
+# Hold margin from T1 into T2
+# ----------------------------------------------------------------------------
+# The T1 banks lead the rest, and between global route and extraction the
+# nearest T2 banks moved 17 ps further from T1, which left 7 ps of hold
+# missing at the fast corner. Hold from T1 into the T2 banks is therefore
+# repaired against 10 ps more uncertainty than the SDC's. The uncertainty
+# sits on the T2 registers' clock pins, so it also counted on the scan shift
+# hops from one T2 register to the next (QN to SI), which the balance does
+# not move against each other: in run T05 they took 339 hold buffers, 2.1%
+# of the top's cell area, that the SDC's own uncertainty does not call for.
+# The repair therefore runs twice: first with the margin and the SI pins
+# left out of hold, then with the SDC alone, so that the shift hops are
+# repaired to the SDC's uncertainty like every other path.
+proc t2_clock_pins { } {
+  return [get_pins -of_objects [get_cells u_input.win_*] -filter "name == CLK"]
+}
+proc t2_scan_pins { } {
+  return [get_pins -of_objects [get_cells u_input.win_*] -filter "name == SI"]
+}
+proc set_t1_t2_hold_margin { } {
+  if { [llength [t2_clock_pins]] == 0 || [llength [t2_scan_pins]] != [llength [t2_clock_pins]] } {
+    utl::error FLW 936 "T2 registers: [llength [t2_clock_pins]] clock pins and [llength [t2_scan_pins]] scan inputs."
+  }
+  set_clock_uncertainty -hold 18 [t2_clock_pins]
+  set_false_path -hold -to [t2_scan_pins]
+}
+proc unset_t1_t2_hold_margin { } {
+  unset_clock_uncertainty -hold [t2_clock_pins]
+  unset_path_exceptions -hold -to [t2_scan_pins]
+}
+
+# ----------------------------------------------------------------------------
+# Points of the balance
+# ----------------------------------------------------------------------------
+# The clock sinks below a net, found through the buffers of the tree
+proc sinks_below { net } {
+  set sinks {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -of_objects $net] {
+      if { [get_property $pin direction] ne "input" } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if { [string match BUF* [get_property $cell ref_name]] } {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+# A bank's sinks are found below its tap through the tree builder's buffers.
+# pre_cts.tcl names each tap clk_tap_BANK and its net clk_top_BANK.
+proc bank_sinks { bank } {
+  return [sinks_below [get_nets clk_top_$bank]]
+}
+
+# The balance compares each column's partition clock pins, plus the
+# partition's own insertion, with each bank's mean arrival less its lead.
+proc report_balance { title } {
+  upvar 1 bank_pins bank_pins lead lead column_pins column_pins lane_latency lane_latency
+  utl::report $title
+  foreach column {0 1 2 3} {
+    utl::report [format "  Column %d         partition pins %6.1f ps, with insertion %6.1f ps" \
+      $column [mean_arrival $column_pins($column)] [expr { [mean_arrival $column_pins($column)] + $lane_latency }]]
+  }
+  foreach bank [lsort -dictionary [array names bank_pins]] {
+    utl::report [format "  Bank %-12s %4d sinks %6.1f ps, lead %5.1f ps" \
+      $bank [llength $bank_pins($bank)] [mean_arrival $bank_pins($bank)] $lead($bank)]
+  }
+}
+
+# The arrival of each point of the balance, as compared
+proc balance_arrivals { } {
+  upvar 1 bank_pins bank_pins lead lead column_pins column_pins lane_latency lane_latency
+  set arrivals {}
+  foreach column {0 1 2 3} {
+    dict set arrivals column$column [expr { [mean_arrival $column_pins($column)] + $lane_latency }]
+  }
+  foreach bank [lsort -dictionary [array names bank_pins]] {
+    dict set arrivals $bank [expr { [mean_arrival $bank_pins($bank)] - $lead($bank) }]
+  }
+  return $arrivals
+}

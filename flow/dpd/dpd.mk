@@ -12,7 +12,7 @@ DPD_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
   DESIGN_CONFIG=$(CURDIR)/flow/dpd/config.mk WORK_HOME=$(DPD_WORK) NUM_CORES=$(DPD_CORES) \
   $(if $(LANE_LEF),LANE_LEF=$(abspath $(LANE_LEF)))
 
-.PHONY: dpd-netlist dpd-synth dpd-floorplan dpd-place dpd-check dpd-cts dpd-route dpd-final dpd-eco dpd-report \
+.PHONY: dpd-netlist dpd-synth dpd-floorplan dpd-place dpd-check dpd-cts dpd-route dpd-final dpd-balance dpd-eco dpd-report \
   dpd-image dpd-clean
 
 dpd-synth:
@@ -69,13 +69,25 @@ dpd-route: dpd-cts
 	$(DPD_ORFS) route
 
 # The final stages are named, since ORFS's finish target reruns every stage
-# older than a partition view. Two rounds of the ECO stage then repair the
-# slew and setup that the extracted layout still misses. After the first
-# round one pin of a rerouted margin wire still read 336 ps (run T03).
+# older than a partition view. The clock is then balanced on the extracted
+# layout, and two rounds of the ECO stage repair the slew, hold and setup
+# that the extracted layout still misses. After the first round one pin of a
+# rerouted margin wire still read 336 ps (run T03).
 dpd-final: dpd-route
 	$(DPD_ORFS) do-finish do-gds
+	$(MAKE) --no-print-directory dpd-balance
 	$(MAKE) --no-print-directory dpd-eco
 	$(MAKE) --no-print-directory dpd-eco
+
+# The clock balance on the extracted layout (eco_balance.tcl), a round of the
+# ECO stage that adds delay stages and routes the nets they cut, ahead of the
+# repair rounds.
+dpd-balance:
+	$(DPD_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_balance \
+	  ECO_INPUT=$(DPD_RESULTS)/6_final.odb ECO_SPEF=$(DPD_RESULTS)/6_final.spef \
+	  ECO_SDC=$(CURDIR)/constraints/dpd.sdc ECO_OUTPUT=$(DPD_RESULTS)/6_1_fill.odb \
+	  ECO_EDIT_TCL=$(CURDIR)/flow/dpd/eco_balance.tcl
+	$(DPD_ORFS) do-6_report do-gds
 
 # Slew, hold and setup repair on the routed layout, written back as the
 # filled database so that the final report and GDS follow from it. Pins of

@@ -23,29 +23,7 @@ estimate_parasitics -global_routing
 # ----------------------------------------------------------------------------
 # Banks and columns
 # ----------------------------------------------------------------------------
-# A bank's sinks are found below its tap through the tree builder's buffers.
-# pre_cts.tcl names each tap clk_tap_BANK and its net clk_top_BANK.
-proc bank_sinks { bank } {
-  set sinks {}
-  set nets [list [get_nets clk_top_$bank]]
-  while { [llength $nets] > 0 } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach pin [get_pins -of_objects $net] {
-      if { [get_property $pin direction] ne "input" } {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      if { [string match BUF* [get_property $cell ref_name]] } {
-        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      } else {
-        lappend sinks $pin
-      }
-    }
-  }
-  return $sinks
-}
-
+# bank_sinks, report_balance and balance_arrivals are in clock_common.tcl.
 foreach cell [get_cells clk_tap_*] {
   set bank [string range [get_full_name $cell] [string length clk_tap_] end]
   set bank_pins($bank) [bank_sinks $bank]
@@ -91,32 +69,6 @@ lassign [lane_clock_latency] lane_latency latency_source
 # was: when each round aimed at the latest point again, every point that
 # ended half a stage late raised the aim, and in four rounds it rose from
 # 494 to 523 ps.
-proc report_balance { title } {
-  upvar 1 bank_pins bank_pins lead lead column_pins column_pins lane_latency lane_latency
-  utl::report $title
-  foreach column {0 1 2 3} {
-    utl::report [format "  Column %d         partition pins %6.1f ps, with insertion %6.1f ps" \
-      $column [mean_arrival $column_pins($column)] [expr { [mean_arrival $column_pins($column)] + $lane_latency }]]
-  }
-  foreach bank [lsort -dictionary [array names bank_pins]] {
-    utl::report [format "  Bank %-12s %4d sinks %6.1f ps, lead %5.1f ps" \
-      $bank [llength $bank_pins($bank)] [mean_arrival $bank_pins($bank)] $lead($bank)]
-  }
-}
-
-# The arrival of each point of the balance, as compared
-proc balance_arrivals { } {
-  upvar 1 bank_pins bank_pins lead lead column_pins column_pins lane_latency lane_latency
-  set arrivals {}
-  foreach column {0 1 2 3} {
-    dict set arrivals column$column [expr { [mean_arrival $column_pins($column)] + $lane_latency }]
-  }
-  foreach bank [lsort -dictionary [array names bank_pins]] {
-    dict set arrivals $bank [expr { [mean_arrival $bank_pins($bank)] - $lead($bank) }]
-  }
-  return $arrivals
-}
-
 # Where each point's stages go, and what they drive
 foreach column {0 1 2 3} {
   set stage_location(column$column) [location_of clk_column_buffer_$column]
@@ -194,10 +146,11 @@ report_balance "Clock arrivals on the global route after balance"
 # Port budgets and repair
 # ----------------------------------------------------------------------------
 # The SDC is read again, so that the ports count from a register near the
-# mean arrival of the balanced banks. The extra hold uncertainty into the T2
-# banks is post_cts.tcl's.
+# mean arrival of the balanced banks. Hold from T1 into T2 is repaired with
+# a margin, and the shift hops between T2 registers without it
+# (clock_common.tcl).
 read_flow_sdc
-set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells u_input.win_*] -filter "name == CLK"]
+set_t1_t2_hold_margin
 estimate_parasitics -global_routing
 
 repair_design_helper
@@ -207,6 +160,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing_helper
+unset_t1_t2_hold_margin
+repair_timing_helper -hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -86,17 +86,17 @@ foreach bank [lsort -dictionary [array names bank_pins]] {
 # stages can end up anywhere in the spread, and every later stage keeps it.
 read_flow_sdc
 
-# The T1 banks lead the rest, and between global route and extraction the
-# nearest T2 banks moved 17 ps further from T1, which left 7 ps of hold
-# missing at the fast corner. Hold into the T2 banks is therefore repaired
-# against 10 ps more uncertainty than the SDC's.
-set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells u_input.win_*] -filter "name == CLK"]
+# Hold from T1 into T2 is repaired with a margin, and the shift hops
+# between T2 registers without it (clock_common.tcl).
+set_t1_t2_hold_margin
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 repair_timing_helper
+unset_t1_t2_hold_margin
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
