@@ -26,9 +26,174 @@ read_sdc $::env(ECO_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
+set slew_buffers {}
 # Worst of the loaded corners
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# The routed wire of a net as a graph
+# ----------------------------------------------------------------------------
+# Each wire segment is an edge between its end points; a via joins the
+# segments that meet at its point, so points are keyed by x and y alone.
+proc wire_graph { wire } {
+  set iterator [odb::dbWirePathItr]
+  set path     [odb::dbWirePath]
+  set shape    [odb::dbWirePathShape]
+  $iterator begin $wire
+  set graph [dict create]
+  while {[$iterator getNextPath $path]} {
+    set point [$path cget -point]
+    set previous [list [$point x] [$point y]]
+    while {[$iterator getNextShape $shape]} {
+      set point [$shape cget -point]
+      set here [list [$point x] [$point y]]
+      if {![[$shape cget -shape] isVia] && $here ne $previous} {
+        set length [expr {abs([lindex $here 0] - [lindex $previous 0]) +
+                          abs([lindex $here 1] - [lindex $previous 1])}]
+        dict lappend graph $previous [list $here $length]
+        dict lappend graph $here [list $previous $length]
+      }
+      set previous $here
+    }
+  }
+  return $graph
+}
+
+proc nearest_point { graph x y } {
+  set best ""
+  foreach point [dict keys $graph] {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The points of the wire's shortest way from one end to the other, with the
+# distance along it to each, or an empty list if the wire does not join them.
+proc wire_route { graph from to } {
+  set distance [dict create $from 0]
+  set previous [dict create]
+  set open [list $from]
+  set done [dict create]
+  while {[llength $open] > 0} {
+    set best ""
+    foreach point $open {
+      if {$best eq "" || [dict get $distance $point] < [dict get $distance $best]} {
+        set best $point
+      }
+    }
+    set open [lsearch -all -inline -exact -not $open $best]
+    dict set done $best 1
+    if {$best eq $to} {
+      break
+    }
+    foreach edge [dict get $graph $best] {
+      lassign $edge next length
+      if {[dict exists $done $next]} {
+        continue
+      }
+      set through [expr {[dict get $distance $best] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        if {![dict exists $distance $next]} {
+          lappend open $next
+        }
+        dict set distance $next $through
+        dict set previous $next $best
+      }
+    }
+  }
+  if {![dict exists $done $to]} {
+    return {}
+  }
+  set route [list [list $to [dict get $distance $to]]]
+  set point $to
+  while {$point ne $from} {
+    set point [dict get $previous $point]
+    set route [linsert $route 0 [list $point [dict get $distance $point]]]
+  }
+  return $route
+}
+
+# The rows merged into boxes: rows of one span that touch are joined, and
+# each box is widened by a margin that legalisation closes. The channel's
+# first row can stand a micron off the wire along a partition's edge
+# (11.07 um against a wire at 11.12 um in run C04).
+proc row_areas { block margin } {
+  set spans [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend spans [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+  }
+  set areas {}
+  dict for {span heights} $spans {
+    lassign $span xl xh
+    set heights [lsort -integer -index 0 $heights]
+    lassign [lindex $heights 0] yl yh
+    foreach height [lrange $heights 1 end] {
+      lassign $height y0 y1
+      if {$y0 <= $yh} {
+        set yh [expr {max($yh, $y1)}]
+      } else {
+        lappend areas [list [expr {$xl - $margin}] [expr {$yl - $margin}] \
+                           [expr {$xh + $margin}] [expr {$yh + $margin}]]
+        lassign $height yl yh
+      }
+    }
+    lappend areas [list [expr {$xl - $margin}] [expr {$yl - $margin}] \
+                        [expr {$xh + $margin}] [expr {$yh + $margin}]]
+  }
+  return $areas
+}
+
+# The point at a distance along a route.
+proc route_point { route along } {
+  lassign [lindex $route 0 0] x0 y0
+  set start_distance 0
+  foreach step [lrange $route 1 end] {
+    lassign $step point distance
+    lassign $point x1 y1
+    if {$distance >= $along} {
+      set fraction [expr {$distance > $start_distance ?
+        double($along - $start_distance) / ($distance - $start_distance) : 0.0}]
+      return [list [expr {round($x0 + $fraction * ($x1 - $x0))}] \
+                   [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+    }
+    set x0 $x1
+    set y0 $y1
+    set start_distance $distance
+  }
+  return [list $x0 $y0]
+}
+
+# The point nearest the middle of a route that lies on a placement row, that
+# is in the core's margins and channels and not over a hardened block or in
+# a channel without rows, searched in steps along the route. Empty if no
+# point of the route lies on a row.
+proc route_midpoint { route areas step } {
+  set total [lindex $route end 1]
+  set middle [expr {$total / 2.0}]
+  for {set k 0} {$k * $step <= $middle} {incr k} {
+    foreach along [list [expr {$middle - $k * $step}] [expr {$middle + $k * $step}]] {
+      lassign [route_point $route $along] x y
+      set on_row 0
+      foreach box $areas {
+        lassign $box xl yl xh yh
+        if {$x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+          set on_row 1
+          break
+        }
+      }
+      if {$on_row} {
+        return [list $x $y [expr {round($along)}] $total]
+      }
+    }
+  }
+  return {}
+}
 
 # ============================================================================
 # Repair
@@ -52,14 +217,21 @@ if {!$repair} {
 # Each input whose extracted slew is over ECO_SLEW_LIMIT (ps) at the slow
 # corner is mended on its own wire: a buffer that drives it is swapped for a
 # BUFx12f of its threshold, which keeps the wire and its extracted load, and
-# any other driver gets a BUFx12f halfway along the wire. The limit stands
-# below the kit's, since sign-off extracts the layout again. repair_design
-# is not used here: it drops the SPEF for wire-load estimates, after which
+# any other driver gets a BUFx12f on the wire's route, at the route's point
+# nearest its middle that lies on a placement row. A buffer put at the
+# straight line's middle (run C06) fell inside a south-row partition, was
+# legalised beside the load's pin, and left the whole wire on the port
+# buffer: 379 ps of slew at the new buffer's input. The row channels between
+# partitions have no rows, so a route that climbs one gets its buffer where
+# the route leaves or enters it. The limit stands below the kit's, since
+# sign-off extracts the layout again. repair_design is not used here: it drops the SPEF for wire-load estimates, after which
 # every pin of the top read under 20 ps of slew, and a margin wire at 339 ps
 # was left (run T05). A buffer halfway along that wire, behind its BUFx2
 # driver, then read 351 ps at its own input and cost 22 ps of setup.
 if {$repair && [info exists ::env(ECO_SLEW_LIMIT)]} {
   set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  set areas      [row_areas $block [ord::microns_to_dbu 1.0]]
+  set route_step [ord::microns_to_dbu 0.5]
   with_output_to_variable slew_report { report_check_types -max_slew -violators }
   set count 0
   set parsed 0
@@ -97,7 +269,7 @@ if {$repair && [info exists ::env(ECO_SLEW_LIMIT)]} {
       }
     }
     if {$driver eq ""} {
-      # Driven by a top-level input: the buffer goes halfway from its pin.
+      # Driven by a top-level input: the route is measured from its pin.
       set bterms [$net getBTerms]
       if {[llength $bterms] != 1} {
         error "ECO: net [$net getName] ahead of $name has no driver to measure from"
@@ -117,14 +289,34 @@ if {$repair && [info exists ::env(ECO_SLEW_LIMIT)]} {
       lassign [$driver getAvgXY] found driver_x driver_y
     }
     lassign [$load getAvgXY] found load_x load_y
-    set x [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]]
-    set y [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]
-    # Without explicit names insert_buffer crashes in this build.
+    set wire [$net getWire]
+    set route {}
+    if {$wire ne "NULL"} {
+      set graph [wire_graph $wire]
+      if {[dict size $graph] > 0} {
+        set route [wire_route $graph [nearest_point $graph $driver_x $driver_y] \
+                     [nearest_point $graph $load_x $load_y]]
+      }
+    }
+    if {[llength $route] < 2} {
+      error "ECO: the routed wire of [$net getName] does not join its driver to $name"
+    }
+    set middle [route_midpoint $route $areas $route_step]
+    if {$middle eq ""} {
+      error "ECO: no point of the route of [$net getName] lies on a placement row"
+    }
+    lassign $middle x y along total
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    # Without explicit names insert_buffer crashes in this build, and it
+    # appends a number to the name it is given.
     incr count
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$net getName] \
-      -load_pins [list $pin] -location [list $x $y] \
-      -buffer_name eco_slew_$count -net_name eco_slew_net_$count
-    utl::report "ECO: buffer at ($x, $y) ahead of $name"
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R \
+      -net [$net getName] -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name eco_slew_$count -net_name eco_slew_net_$count]]
+    lappend slew_buffers [list $buffer $x $y]
+    utl::report [format "ECO: buffer at (%.3f, %.3f), %.1f of %.1f um along the route, ahead of %s" \
+      $x $y [ord::dbu_to_microns $along] [ord::dbu_to_microns $total] $name]
   }
   if {$parsed != [regexp -all {\(VIOLATED\)} $slew_report]} {
     error "ECO: read $parsed of [regexp -all {\(VIOLATED\)} $slew_report] slew violations in the report"
@@ -142,6 +334,16 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+# How far legalisation moved each slew buffer from its point on the route.
+foreach entry $slew_buffers {
+  lassign $entry buffer x y
+  lassign [$buffer getLocation] placed_x placed_y
+  set moved [expr {abs([ord::dbu_to_microns $placed_x] - $x) + abs([ord::dbu_to_microns $placed_y] - $y)}]
+  utl::report [format "ECO: %s placed %.1f um from its point on the route" [$buffer getName] $moved]
+  if {$moved > 10.0} {
+    utl::warn FLW 942 "ECO: [$buffer getName] was legalised [format %.1f $moved] um from its wire's route"
+  }
+}
 
 set changed 0
 set nets {}
