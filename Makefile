@@ -44,7 +44,7 @@ lane-targets:
 OWN_STA = sta -no_init -exit -threads 2
 OWN_OR  = openroad -no_init -exit -threads 1
 
-.PHONY: own-checks flat-timing clock-report cell-mix ir-targets scan-shift xprop-reset
+.PHONY: own-checks flat-timing clock-report cell-mix ir-targets scan-shift xprop-reset gatesim-flat
 
 own-checks: flat-timing clock-report cell-mix ir-targets scan-shift xprop-reset
 
@@ -69,6 +69,12 @@ scan-shift:
 
 xprop-reset:
 	scripts/xprop_reset.sh || { echo "FAIL: X after reset"; exit 1; }
+
+# The testbench on both levels' final netlists together, outside make signoff
+GATESIM_BUILD ?= build
+
+gatesim-flat:
+	BUILD=$(GATESIM_BUILD) OUT=$(GATESIM_BUILD)/gatesim_flat scripts/gatesim_flat.sh || { echo "FAIL: flat gate-level simulation"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Continuous integration
