@@ -60,8 +60,10 @@
       "+test=bypass +seed=1",
       "+test=loads +seed=1",
       "+test=loads +seed=2",
+      "+test=loads +seed=3 +hclk_ns=0.5",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
+      "+test=resets +seed=3 +hclk_ns=0.5",
       "+test=extremes +seed=1"
     ],
     "timescale": "1ns/1ps"

@@ -95,7 +95,9 @@ module dpd_tb;
   int            seed           = 1;
   real           clk_period_ns  = 0.889;
   real           clk_high_ns;
+  real           hclk_period_ns = 2.0;
   real           hclk_offset_ns;
+  int            fabric_reset_cycles;
   dpd_scoreboard sb;
   transfer_t     results [$];
 
@@ -218,10 +220,10 @@ module dpd_tb;
   endtask
 
   // Ends on the falling edge that releases it, so a transfer can follow at once
-  task automatic fabric_reset_pulse(int cycles);
+  task automatic fabric_reset_pulse();
     @(negedge HCLK);
     HRESETn = 1'b0;
-    idle_hclk(cycles);
+    idle_hclk(fabric_reset_cycles);
     HRESETn = 1'b1;
   endtask
 
@@ -229,7 +231,7 @@ module dpd_tb;
   task automatic both_resets();
     fork
       core_reset_pulse(12.0 * clk_period_ns);
-      fabric_reset_pulse(5);
+      fabric_reset_pulse();
     join
     idle_clk(LATENCY + 4);
     wait_settled();
@@ -262,6 +264,35 @@ module dpd_tb;
       read_back(transfer.address);
       sb.resolve_config(results[0], old_value, sb.stored_value(transfer.address, transfer.wdata),
                         name, manager.hung);
+    end
+    write_word(transfer.address, sb.random_word(), {name, ", next write"});
+    read_word(transfer.address, {name, ", next read"});
+  endtask
+
+  // Core reset falling offset_ns (up to zero) from the address phase, so that
+  // the slave sees it while taking the access or just after. The engine is in
+  // reset before any request can reach it, so the access must get ERROR and
+  // leave the word as it was.
+  task automatic core_reset_before_take(transfer_t transfer, real offset_ns, string name);
+    @(negedge HCLK);
+    queue_transfer(transfer);
+    fork
+      begin
+        idle_hclk(4);
+        run_manager(1'b1);
+      end
+      begin
+        #(4.5 * hclk_period_ns + offset_ns);
+        core_reset_pulse(12.0 * clk_period_ns);
+      end
+    join
+    sb.check_protocol(results[0], name, manager.hung);
+    if (!results[0].done || !results[0].error) begin
+      sb.fail({name, ": not answered with ERROR"});
+    end
+    wait_settled();
+    if (transfer.write) begin
+      read_word(transfer.address, {name, ", read-back"});
     end
     write_word(transfer.address, sb.random_word(), {name, ", next write"});
     read_word(transfer.address, {name, ", next read"});
@@ -435,8 +466,18 @@ module dpd_tb;
       address = sb.random_loaded_address(sb.random_range(0, 4));
       queue_transfer(write_of(32'h4, 32'h1));
       queue_transfer(write_of(address, sb.random_word()));
+      queue_transfer(read_of(32'h0));
       queue_transfer(read_of(address));
       run_queue($sformatf("bypass then load %0d", turn));
+
+      // A load that came before bypass settled was held until it did, so
+      // STATUS read straight after it shows SETTLED. The load comes that
+      // early only with an HCLK much faster than its nominal 2.0 ns.
+      if (results.size() == 4 && results[2].done && !results[2].error &&
+          results[2].rdata[1:0] !== 2'b10) begin
+        sb.fail($sformatf("bypass then load %0d: STATUS 0x%08h after the load, expected SETTLED",
+                          turn, results[2].rdata));
+      end
       if (turn < 13) begin
         idle_hclk(sb.random_range(0, 3));
         set_bypass(1'b0);
@@ -511,7 +552,10 @@ module dpd_tb;
     logic [31:0] value;
     logic [31:0] old_value;
     int          accepted;
+    int          span;
+    int          reached;
     transfer_t   transfer;
+    transfer_t   cut;
 
     sb.valid_percent = 94;
     load_lanes(1'b0);
@@ -580,6 +624,17 @@ module dpd_tb;
       core_reset_during(read_of(address), step * clk_period_ns + 0.05,
                         $sformatf("core reset in read, step %0d", step));
     end
+
+    // Core reset seen between taking an access and raising req
+    for (int step = 0; step < 7; step++) begin
+      address = sb.random_loaded_address(TARGET_TABLE1);
+      core_reset_before_take(write_of(address, sb.random_word()),
+                             -(0.25 + 0.5 * step) * hclk_period_ns,
+                             $sformatf("core reset before write, step %0d", step));
+      core_reset_before_take(read_of(address), -(0.25 + 0.5 * step) * hclk_period_ns,
+                             $sformatf("core reset before read, step %0d", step));
+    end
+
     // Core reset while CONTROL is cleared: the reset sets bypass either way
     for (int step = 0; step < 8; step++) begin
       set_bypass(1'b1);
@@ -602,7 +657,7 @@ module dpd_tb;
     idle_clk(60);
 
     // Fabric reset alone in traffic leaves the codes and CONTROL alone
-    fabric_reset_pulse(5);
+    fabric_reset_pulse();
     queue_transfer(read_of(32'h4));
     run_queue("CONTROL in the first cycle after fabric reset", 1'b1);
     idle_clk(40);
@@ -617,7 +672,7 @@ module dpd_tb;
         begin
           wait (manager.accepted_count != accepted);
           idle_hclk(step);
-          fabric_reset_pulse(5);
+          fabric_reset_pulse();
         end
       join
       sb.check_protocol(results[0], "CONTROL write cut by fabric reset", manager.hung);
@@ -629,8 +684,49 @@ module dpd_tb;
       idle_clk(30);
     end
 
-    // Fabric reset while a load waits for bypass to settle, then write B at once
-    for (int step = 0; step < 3; step++) begin
+    // Fabric reset during a write that clears bypass, up to just past its end
+    set_bypass(1'b1);
+    span    = results[0].waits + 2;
+    reached = 0;
+    for (int step = 0; step < span; step++) begin
+      set_bypass(1'b1);
+      accepted = manager.accepted_count;
+      queue_transfer(write_of(32'h4, 32'h0));
+      sb.open_window(1'b0);
+      fork
+        run_manager(1'b0);
+        begin
+          wait (manager.accepted_count != accepted);
+          idle_hclk(step);
+          fabric_reset_pulse();
+        end
+      join
+      cut = results[0];
+      sb.check_protocol(cut, "CONTROL clear cut by fabric reset", manager.hung);
+      idle_hclk(2);
+      read_back(32'h4);
+      sb.resolve_control(results[0], "CONTROL after fabric reset in clear", manager.hung);
+      if (cut.done && !cut.error && sb.bypass_value) begin
+        sb.fail($sformatf("CONTROL clear completed before fabric reset, step %0d, but reads 1",
+                          step));
+      end
+      if (cut.aborted && !sb.bypass_value) begin
+        reached++;
+      end
+      idle_clk(40);
+    end
+    $display("CONTROL clear cut by fabric reset: %0d of %0d steps reached the engine", reached,
+             span);
+    if (reached == 0) begin
+      sb.fail("no CONTROL clear cut by fabric reset had reached the engine");
+    end
+
+    // Fabric reset while load A is in flight, then write B at once. The
+    // reset starts 1 to 13 core cycles after the bus takes A, so at a fast
+    // HCLK some steps find A held in the engine until bypass settles.
+    span    = int'($ceil(13.0 * clk_period_ns / hclk_period_ns));
+    reached = 0;
+    for (int step = 0; step < span; step++) begin
       address   = config_address(0, TARGET_SRAM1, 7);
       old_value = sb.config_value(address);
       value     = sb.random_word() & 32'h1f_ffff;
@@ -641,6 +737,7 @@ module dpd_tb;
       fork
         begin
           run_manager(1'b0);
+          cut = results[1];
           foreach (results[i]) begin
             sb.settle_transfer(results[i], "bypass and load A before fabric reset", 1'b0,
                                manager.hung);
@@ -649,7 +746,7 @@ module dpd_tb;
         begin
           wait (manager.accepted_count == accepted + 2);
           idle_hclk(1 + step);
-          fabric_reset_pulse(5);
+          fabric_reset_pulse();
           transfer = write_of(config_address(31, TARGET_SRAM0, 63), sb.random_word());
           queue_transfer(transfer);
           queue_transfer(read_of(transfer.address));
@@ -665,10 +762,17 @@ module dpd_tb;
       join
       read_back(address);
       sb.resolve_config(results[0], old_value, value, "load A cut by fabric reset", manager.hung);
+      if (cut.aborted && results[0].rdata === value && value !== old_value) begin
+        reached++;
+      end
       read_back(32'h4);
       sb.resolve_control(results[0], "CONTROL after load A", manager.hung);
       set_bypass(1'b0);
       idle_clk(40);
+    end
+    $display("load A cut by fabric reset: %0d of %0d steps reached the engine", reached, span);
+    if (reached == 0) begin
+      sb.fail("no load A cut by fabric reset had reached the engine");
     end
 
     // Both resets at their minimum lengths in traffic
@@ -691,9 +795,17 @@ module dpd_tb;
     sb             = new(seed);
     sb.light_load  = (test_name != "workload");
     clk_high_ns    = $floor(clk_period_ns * 500.0 + 0.5) / 1000.0;
-    hclk_offset_ns = real'(sb.random_range(1, 1999)) / 1000.0;
-    $display("bench %s seed %0d clk %0.3f ns HCLK offset %0.3f ns", test_name, seed,
-             clk_period_ns, hclk_offset_ns);
+    void'($value$plusargs("hclk_ns=%f", hclk_period_ns));
+    hclk_offset_ns = real'(sb.random_range(1, int'(hclk_period_ns * 1000.0) - 1)) / 1000.0;
+    $display("bench %s seed %0d clk %0.3f ns HCLK %0.3f ns offset %0.3f ns", test_name, seed,
+             clk_period_ns, hclk_period_ns, hclk_offset_ns);
+
+    // A faster HCLK still gets the 10 ns of fabric reset, because five of its
+    // cycles would end before busy of a taken access reaches the slave.
+    fabric_reset_cycles = 5;
+    while (fabric_reset_cycles * hclk_period_ns < 9.999) begin
+      fabric_reset_cycles++;
+    end
 
     fork
       forever begin
@@ -706,9 +818,9 @@ module dpd_tb;
         #(hclk_offset_ns);
         forever begin
           HCLK = 1'b1;
-          #1.0;
+          #(hclk_period_ns / 2.0);
           HCLK = 1'b0;
-          #1.0;
+          #(hclk_period_ns / 2.0);
         end
       end
       begin
