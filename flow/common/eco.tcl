@@ -34,27 +34,58 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # The routed wire of a net as a graph
 # ----------------------------------------------------------------------------
-# Each wire segment is an edge between its end points; a via joins the
-# segments that meet at its point, so points are keyed by x and y alone.
+# Each wire segment is an edge between the points on it; a via joins the
+# segments that meet at its point, so points are keyed by x and y alone. A
+# branch can leave a segment between its ends (a T-junction), so every
+# segment is split at each point of the wire that lies on it.
 proc wire_graph { wire } {
   set iterator [odb::dbWirePathItr]
   set path     [odb::dbWirePath]
   set shape    [odb::dbWirePathShape]
   $iterator begin $wire
-  set graph [dict create]
+  set segments {}
+  set points [dict create]
   while {[$iterator getNextPath $path]} {
     set point [$path cget -point]
     set previous [list [$point x] [$point y]]
+    dict set points $previous 1
     while {[$iterator getNextShape $shape]} {
       set point [$shape cget -point]
       set here [list [$point x] [$point y]]
+      dict set points $here 1
       if {![[$shape cget -shape] isVia] && $here ne $previous} {
-        set length [expr {abs([lindex $here 0] - [lindex $previous 0]) +
-                          abs([lindex $here 1] - [lindex $previous 1])}]
-        dict lappend graph $previous [list $here $length]
-        dict lappend graph $here [list $previous $length]
+        lappend segments [list $previous $here]
       }
       set previous $here
+    }
+  }
+
+  set graph [dict create]
+  foreach segment $segments {
+    lassign $segment start end
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set xl [expr {min($x0, $x1)}]
+    set xh [expr {max($x0, $x1)}]
+    set yl [expr {min($y0, $y1)}]
+    set yh [expr {max($y0, $y1)}]
+    set on {}
+    foreach point [dict keys $points] {
+      lassign $point x y
+      if {$x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh &&
+          ($x0 == $x1 || $y0 == $y1 ? 1 : $point eq $start || $point eq $end)} {
+        lappend on [list [expr {abs($x - $x0) + abs($y - $y0)}] $point]
+      }
+    }
+    set on [lsort -integer -index 0 $on]
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      lassign [lindex $on [expr {$i - 1}]] distance_a a
+      lassign [lindex $on $i] distance_b b
+      set length [expr {$distance_b - $distance_a}]
+      if {$length > 0} {
+        dict lappend graph $a [list $b $length]
+        dict lappend graph $b [list $a $length]
+      }
     }
   }
   return $graph
@@ -235,6 +266,7 @@ if {$repair && [info exists ::env(ECO_SLEW_LIMIT)]} {
   with_output_to_variable slew_report { report_check_types -max_slew -violators }
   set count 0
   set parsed 0
+  set unrepaired 0
   foreach line [split $slew_report "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
       continue
@@ -298,12 +330,18 @@ if {$repair && [info exists ::env(ECO_SLEW_LIMIT)]} {
                      [nearest_point $graph $load_x $load_y]]
       }
     }
+    # A pin left unrepaired here stays over the limit, where sign-off's
+    # electrical check finds it.
     if {[llength $route] < 2} {
-      error "ECO: the routed wire of [$net getName] does not join its driver to $name"
+      utl::warn FLW 943 "ECO: the routed wire of [$net getName] does not join its driver to $name, which is not repaired"
+      incr unrepaired
+      continue
     }
     set middle [route_midpoint $route $areas $route_step]
     if {$middle eq ""} {
-      error "ECO: no point of the route of [$net getName] lies on a placement row"
+      utl::warn FLW 944 "ECO: no point of the route of [$net getName] lies on a placement row, so $name is not repaired"
+      incr unrepaired
+      continue
     }
     lassign $middle x y along total
     set x [ord::dbu_to_microns $x]
@@ -321,7 +359,7 @@ if {$repair && [info exists ::env(ECO_SLEW_LIMIT)]} {
   if {$parsed != [regexp -all {\(VIOLATED\)} $slew_report]} {
     error "ECO: read $parsed of [regexp -all {\(VIOLATED\)} $slew_report] slew violations in the report"
   }
-  utl::report "ECO: $count drivers resized or buffers added for $parsed pins over $::env(ECO_SLEW_LIMIT) ps"
+  utl::report "ECO: $count drivers resized or buffers added for $parsed pins over $::env(ECO_SLEW_LIMIT) ps, $unrepaired pins not repaired"
 }
 if {$repair && "fast" in $corners} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
