@@ -65,20 +65,23 @@ passed in C04.
 Id    Bench runs and sign-off items             Netlist                   Result and run
 ====  ========================================  ========================  ==========================================
 R1    ``bench`` and ``gatesim``,                RTL, synthesized and      BENCH PASS with 0 errors in 511 transfers
-      ``test=resets,seed=1`` and                final netlist of the      a run (T05), and every start passes at
-      ``test=resets,seed=2``                    top (C04)                 both netlists (L10, C04)
+      ``test=resets,seed=1``,                   final netlist of the      a run (T05), both ERROR exits reached
+      ``test=resets,seed=2`` and                top (C04)                 (F01), and every start passes at both
+      ``test=resets,seed=3,hclk_ns=0.5``                                  netlists (L10, C04)
 R2    as R1, with the accesses in the first     as R1                     as R1
       ``HCLK`` cycle after each reset
 R3    ``bench`` and ``gatesim``,                as R1                     BENCH PASS with 0 errors in 375 transfers
-      ``test=loads,seed=1``,                                              a run (T05), and every start passes
-      ``test=loads,seed=2`` and                                           (L10, C04)
+      ``test=loads,seed=1``,                                              a run (T05), every load held at 0.5 ns
+      ``test=loads,seed=2``,                                              (F01), and every start passes (L10,
+      ``test=loads,seed=3,hclk_ns=0.5`` and                               C04)
       ``test=bypass,seed=1``
 R4    ``slack`` setup/func/SS of ``lane``,      final ``lane`` netlist    +3.9 ps worst, +134.6 ps at the L7 and
       with the L7 and L8 endpoints read from    with scan flops and       +60.6 ps at the L8 endpoints (L10), and
       its timing tables, and the project's      clock gates               +51.2 ps inside each partition in flat
       flat timing                                                         timing (T05 with L10)
 R5    as R1, with a fabric reset alone and      as R1                     as R1
-      during a ``CONTROL`` write
+      at every step of a ``CONTROL`` write
+      that sets or clears bypass
 R6    ``bench`` and ``gatesim``, every run,     RTL, synthesized and      BENCH PASS with 290,720 codes and 0
       with the bursts of                        final netlists of         errors in ``test=bypass,seed=1`` (T05),
       ``test=bypass,seed=1``                    ``lane`` (L10) and of     and every start passes (L10, C04)
@@ -88,9 +91,10 @@ R7    ``sdc`` input_delay and output_delay,     final netlists of both    ``ring
       ``lane``, ``slack`` of ``dpd`` on the                               port skew 20.2 of 44.45 ps (L10), and
       partition's timing views, and the                                   flat worst crossing +93.4 ps setup at SS
       project's flat timing                                               and +13.4 ps hold at FF (T05 with L10)
-R8    as R1, with a fabric reset of five        as R1                     as R1
-      cycles at three offsets and write B
-      right after it
+R8    as R1, with a fabric reset of 10 ns at    as R1                     as R1
+      every ``HCLK`` step up to 13 core
+      cycles after load A is taken, and
+      write B right after it
 R9    ``sdc`` output_delay, ``slack``           final netlist of the      ``dac_code`` +11.2 ps setup at SS and
       output_setup and output_hold, and         top                       +58.4 ps hold at FF (T05), port skew
       ``clocks`` port_skew of ``dpd``                                     23.6 of 44.45 ps (C04)
@@ -109,20 +113,18 @@ timing of L10. The condition of R9 that the chip delivers the sample and DAC
 clocks at the mean arrival lies outside the block and is stated in
 *Aubagne-DPD Integration Notes*, section 2.
 
-Four findings are covered only in part:
+The runs added in F01 cover R1, R3 and R5 in full. ``test=resets`` brings a
+core reset 0.25 to 3.25 ``HCLK`` periods ahead of an access, so the slave
+sees it between taking the access and raising ``req`` (both ERROR exits are
+reached), and cuts a ``CONTROL`` write that clears bypass by a fabric reset
+at every ``HCLK`` step. The two runs with ``HCLK`` at 0.5 ns make every load
+arrive before bypass settles, so the engine holds it. At the nominal 2.0 ns
+no load arrives that early (*Aubagne-DPD Verification*, section 2).
 
-- R1: the runs bring a core reset to the slave while ``req`` is raised or
-  after it, but never in the two states between taking an access and raising
-  ``req``. The T05 coverage lists both of their ERROR exits as not reached.
-- R3: the engine never holds a load, because at 889 ps and 2.0 ns every load
-  arrives more than 13 core cycles after bypass is set (*Aubagne-DPD
-  Verification*, section 2). The runs check the OKAY response, but the fix
-  itself is not exercised.
-- R5: the write cut by a fabric reset sets bypass, so the failing case, a
-  write that clears bypass cut by a fabric reset, is not run. A fabric reset
-  alone with bypass clear is run and leaves ``CONTROL.BYPASS`` clear.
-- R8: load A is an access in flight and never a held one, for the reason given
-  for R3. Write B is executed after each of the three resets.
+R8 is covered in part. At 0.5 ns some fabric resets cut load A while the
+engine holds it, and write B is executed every time, but the ports cannot
+show which cut loads the engine had taken, so the run checks only that at
+least one cut load A completed.
 
 3. Checked and sound
 ====================

@@ -10,8 +10,10 @@ samples on ``smp_data``, the register block through an AHB-Lite manager, and
 both resets. A scoreboard checks every code of every cycle against the
 bit-exact reference model ``dpd_model_pkg``, which was written from the
 specification and has a self-test of 516 hand-computed cases
-(``make model-test``). ``clk`` runs at 889 ps and ``HCLK`` at 2.0 ns, with a
-phase between them drawn from the seed.
+(``make model-test``). ``clk`` runs at 889 ps and ``HCLK`` at 2.0 ns (``+hclk_ns`` sets another
+period), with a phase between them drawn from the seed. A faster ``HCLK``
+keeps the 10 ns of fabric reset, because five of its cycles would end before
+``busy`` of a taken access reaches the slave.
 
 The runs are listed in the following table. The sign-off command builds the
 bench with Verilator and runs each entry. The same bench serves ``lane``,
@@ -29,14 +31,23 @@ Run                           Checks
 ``test=bypass +seed=1``       bypass toggled while samples flow, every slot fully corrected
                               or fully bypassed, ``smp_valid`` low in single cycles and
                               bursts, ``STATUS.SETTLED`` before and after settling
-``test=loads +seed=1, 2``     bypass then a load back to back at drifting clock phases,
-                              a load with bypass clear (ERROR, no change), read-back of every
-                              target kind, ERROR for size, alignment and unmapped addresses
+``test=loads +seed=1, 2``     bypass then a load back to back at drifting clock phases, with
+                              ``STATUS`` read straight after the load, a load with bypass
+                              clear (ERROR, no change), read-back of every target kind, ERROR
+                              for size, alignment and unmapped addresses
+``test=loads +seed=3``        as above with ``HCLK`` at 0.5 ns, so that every load arrives
+``+hclk_ns=0.5``              before bypass settles and is held (``STATUS.SETTLED`` read
+                              straight after it)
 ``test=resets +seed=1, 2``    each reset alone in traffic and at its minimum length, a core
-                              reset at every offset of a handshake, accesses in the first
-                              ``HCLK`` cycle after each reset, a fabric reset during a load
-                              issued right after setting bypass, followed by a write that
-                              must be executed, both resets together
+                              reset at every offset of a handshake and 0.25 to 3.25 ``HCLK``
+                              periods ahead of an access (ERROR, word unchanged), accesses in
+                              the first ``HCLK`` cycle after each reset, a fabric reset at
+                              every step of a ``CONTROL`` write that clears bypass, a fabric
+                              reset 1 to 13 core cycles after a load issued right after
+                              setting bypass, followed by a write that must be executed, both
+                              resets together
+``test=resets +seed=3``       as above with ``HCLK`` at 0.5 ns, so that the fabric reset also
+``+hclk_ns=0.5``              cuts loads that the engine holds
 ``test=extremes +seed=1``     saturation at both ends of y, the table index clamped at both
                               ends, largest and smallest weights
 ============================  ================================================================
@@ -56,11 +67,13 @@ read words that the load has written.
 =======================
 
 Line and branch coverage over all runs passes the sign-off bar of 90%:
-100% of lines and branches in ``lane`` (run L10), 95.3% of lines and 92.0%
-of branches in ``dpd`` (runs T03 and T05). The engine's state that holds a
-load until bypass settles is reached only when the two clocks run at equal
-speed, because at 889 ps and 2.0 ns every load arrives more than 13 core
-cycles after bypass is set.
+100% of lines and branches in ``lane`` (run L10), 98.8% of lines and 97.3%
+of branches in ``dpd`` (run F01). The lines not reached are the ``default``
+arms of the slave's and the engine's state machines, and the branch not
+reached is the ``test_mode`` bypass of the reset synchronizer. The engine's
+state that holds a load until bypass settles is reached only with a fast
+``HCLK``, because at 889 ps and 2.0 ns every load arrives more than 13 core
+cycles after bypass is set, so two runs use an ``HCLK`` of 0.5 ns.
 
 The mutant check passes its bars. The survivors that remain are listed in
 the following table, with the reason no test catches them.
