@@ -525,19 +525,22 @@ bank except T1 is aimed at the mean late arrival of the partitions'
 registers: the arrival at the partition clock pins plus the partition's own
 insertion, which the partition's view step measures with the top's 35 ps
 clock slew at the pin (167.1 ps at SS, run L10). The tree is balanced on the
-placement estimate once it is built and again on the global route, each
-time by delay stages ahead of a bank's tap or ahead of a column's two
-partition pins. The global route's estimate puts the banks' own trees about
-17 ps later than extraction does, so in run C04 the T2 banks (384.1 to
-421.7 ps at SS) lie 17.5 ps below the partitions' mean (420.5 ps, spread
-394.6 to 453.2 ps).
+placement estimate once it is built, again on the global route, and last on
+the extracted layout of the routed top, each time by delay stages ahead of
+a bank's tap or ahead of a column's two partition pins. The last balance is
+needed because the global route's estimate puts the banks' own trees about
+17 ps later than extraction does. In run C07 every bank lies within 9.7 ps
+below and 14.4 ps above its aim, the columns' mean of 420.2 ps at SS, and
+the T2 banks within 9.7 ps below and 13.4 ps above it.
 
 The T1 banks are aimed 25 ps ahead of the other banks. The sample inputs count
 from the mean arrival of the top's registers, and with T1 on the mean each
 of the 274 inputs needed about four hold buffers at FF, most of them to
 cover the 5% derate on both clock paths. The lead also adds to the setup
 slack of the long paths from T1 to the T2 banks, and T1 stays inside the
-44.45 ps port skew limit. No other bank has a designed lead.
+44.45 ps port skew limit. In run C07 the T1 north bank stands 24.5 ps and
+the T1 south bank 33.9 ps ahead of the columns' mean, and the port skew is
+31.1 ps. No other bank has a designed lead.
 
 7.2 Port budgets
 ----------------
@@ -593,13 +596,13 @@ SRAM at 0.8 mW alone.
 
 At ``ACT_DEPTH`` 16, the smallest accepted depth, ``lane`` has 31,571 cells
 after synthesis and 32,411 placed, against the 26,000 planned. The top's own
-logic has 4,140 cells after synthesis and 8,470 placed, against 12,000
-planned. The block places 8 x 32,411 + 8,470 = 267,758 cells besides its 64
-SRAM macros, which is 47,758 cells (21.7%) over the estimate of 220,000. All
+logic has 4,140 cells after synthesis and 8,066 placed, against 12,000
+planned. The block places 8 x 32,411 + 8,066 = 267,354 cells besides its 64
+SRAM macros, which is 47,354 cells (21.5%) over the estimate of 220,000. All
 of the excess lies in the partition, 6,411 cells over plan in each of its
-eight copies, while the top's own logic stays 3,530 cells under plan.
+eight copies, while the top's own logic stays 3,934 cells under plan.
 
-The figures are those of run L10 for ``lane`` and run T05 for ``dpd``, read
+The figures are those of run C07 (``lane`` equal to run L10), read
 from their synthesized and final netlists by ``scripts/cell_breakdown.py``,
 which also splits every unit by cell class. SRAM macros, partitions and the
 tap, fill and decap cells are not counted. Logic is counted with the unit
@@ -635,16 +638,16 @@ The top's own cells are listed by unit in the following table.
 ==============================  ===========  ======
 Unit                            Synthesized  Placed
 ==============================  ===========  ======
-T1 input                        850          1,985
-T2 window banks                 774          1,808
-T3 output                       544          1,239
-AHB-Lite slave                  349          471
-configuration engine            1,593        1,856
-synchronizers and resets        28           54
+T1 input                        850          1,911
+T2 window banks                 774          1,802
+T3 output                       544          1,241
+AHB-Lite slave                  349          469
+configuration engine            1,593        1,827
+synchronizers and resets        28           55
 ring between partitions         0            1
-clock tree                      0            491
-scan and test                   2            565
-total                           4,140        8,470
+clock tree                      0            508
+scan and test                   2            252
+total                           4,140        8,066
 ==============================  ===========  ======
 
 In ``lane`` the arithmetic of L4, L5, L7 and L9 holds 19,486 of the placed
@@ -653,6 +656,6 @@ only a QN output (DFFHQN, then SDFH) because DFFHQx4 has no scan twin, which
 costs 2,604 output inverters. Placement adds 840 cells to ``lane``, as 1,163
 hold buffers (718 of them on scan paths), 958 repair buffers, 379 clock
 buffers and 179 more tie cells outweigh the 1,839 synthesis buffers that it
-removes. The top doubles in placement, chiefly through 1,634 repair buffers
-on the window and code wires, 883 hold buffers at the sample inputs and 491
-clock buffers.
+removes. The top nearly doubles in placement, chiefly through 1,639 repair
+buffers on the window and code wires, 809 hold buffers at the sample inputs
+and 508 clock buffers.

@@ -103,3 +103,11 @@ lanes 0, 2 and 3 of the partition's own draw         the register shifts in ones
 
 The checks that the sign-off command does not make are run by ``make
 signoff`` and are listed in *Aubagne-DPD Runs*, with their latest results.
+
+``make gatesim-flat`` runs every bench run on the final netlists of both
+levels together, which the sign-off command never does, since it simulates
+each level with the other as RTL. It uses the kit's combinational models
+and flop, scan flop and clock gate models generated from the kit's Liberty
+by ``scripts/gatesim_cells.py``, with zero delay and two-state values, and
+starts each run from two random states. It runs outside ``make signoff``
+and takes about 20 minutes.

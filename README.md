@@ -12,59 +12,67 @@ block on a 500 MHz fabric clock. The specification is in
 
 ![dpd routed with its eight partitions](runs/dpd_routed.png)
 
-The top as rebuilt by `make signoff` from a clean checkout (run C04): two
-rows of four partitions, the centre channel between them, T1 at the west edge
-and T3 at the east edge.
+The top as rebuilt by run C07: two rows of four partitions, the centre
+channel between them, T1 at the west edge and T3 at the east edge.
 
 ## Status
 
-The design is **signed off at commit bb0bf89**. One `make signoff` from a
-clean clone of that commit (run C04, 3 h 59 min with 8 threads) rebuilt both
-levels to GDS, gave `SIGNOFF PASS lane` and `SIGNOFF PASS dpd` with the
-locked limits, and passed every own check: flat timing and the clock report
-at SS and FF, cell mix, the IR targets, the scan shift through the top's 18
-chains and the partition's two, and the reset X check. Every figure below
-comes from that run, and `runs/signoff.csv` holds its sign-off figures. At
-the current commit every input of `make signoff` is that of bb0bf89 apart
-from comments; the later commits add documents, the hand-off and census
-scripts, CI's coverage of `lane` and the typical corner of the flat loader.
+The design is **signed off at commit 47b6fc0** on the layouts of run C07,
+with `SIGNOFF PASS lane` and `SIGNOFF PASS dpd` from the locked limits and
+every own check passed: flat timing and the clock report at SS and FF, cell
+mix, the IR targets, the scan shift through the top's 18 chains and the
+partition's two, and the reset X check. Every figure below comes from C07,
+and `runs/signoff.csv` holds its sign-off figures.
 
-Against release 1.0 (run C03) the flow routes the H-tree at double spacing,
-puts the partition chains' port buffers at their pins and aims the top's
-banks at the partitions' mean register arrival.
+C07 is not one clean `make signoff` at one commit. It started from a clean
+clone of commit 0185b92 and stopped in the top's first ECO round on a fault
+of the ECO stage's new slew step. After the fix (commit bca069c) the same
+build was resumed from that round. Both commits give every earlier stage the
+same inputs, but a clean rebuild of the current flow has not been run. The
+last clean `make signoff` at one commit is run C04 (commit bb0bf89, the
+flow of release 1.1), which passed everything as well. The record check
+of the top's sign-off compares with `runs/signoff.csv`, which was rewritten
+from C07 at commit 47b6fc0, so `SIGNOFF PASS dpd` is from a sign-off run of
+C07's layout at that commit (*Aubagne-DPD Runs*, record 2.29).
+
+Against C04 the flow balances the top's clock once more on the extracted
+layout, repairs the scan shift hops inside T2 without the hold uncertainty
+meant for the paths from T1, and puts each ECO slew buffer on its wire's
+route. The hold buffers fell from 8.13% to 6.16% of the top's cell area
+and the flat clock skew from 74.4 to 59.2 ps at SS.
 
 One item stays open in `signoff/pending`: the locked SRAM power is added to
 the kit's Liberty figure, so sign-off counts each SRAM at 3.98 mW where the
 requirements give 0.8 mW (see the weaknesses below).
 
-| Target                               | Limit                  | Measured (run C04)                    |
+| Target                               | Limit                  | Measured (run C07)                    |
 |--------------------------------------|------------------------|---------------------------------------|
 | Throughput                           | 32 samples per cycle   | 32 (bench)                            |
 | Latency, input port to DAC port      | 13 cycles              | 13 (bench)                            |
 | Core clock, `lane`, setup at SS      | 889 ps                 | +3.9 ps slack, sign-off               |
 | Hold, `lane`, worst corner (FF)      | 0 ps                   | +5.2 ps slack, sign-off               |
-| Core clock, `dpd`, setup at SS       | 889 ps                 | +8.9 ps slack, sign-off               |
-| Hold, `dpd`, worst corner (FF)       | 0 ps                   | +6.9 ps slack, sign-off               |
-| Flat timing across both levels       | 0 ps                   | +14.9 ps setup SS, +5.3 ps hold FF    |
+| Core clock, `dpd`, setup at SS       | 889 ps                 | +6.1 ps slack, sign-off               |
+| Hold, `dpd`, worst corner (FF)       | 0 ps                   | +7.4 ps slack, sign-off               |
+| Flat timing across both levels       | 0 ps                   | +22.5 ps setup SS, +5.3 ps hold FF    |
 | `lane` cells                         | about 26,000 planned   | 31,571 synthesized, 32,411 placed     |
-| Top's own cells                      | about 12,000 planned   | 4,140 synthesized, 8,400 placed       |
+| Top's own cells                      | about 12,000 planned   | 4,140 synthesized, 8,066 placed       |
 | `lane` outline                       | at most 9,730 um2      | 9,720 um2 (103.194 x 94.194 um)       |
 | `dpd` outline                        | at most 101,000 um2    | 100,926 um2 (449.28 x 224.64 um)      |
 | `lane` utilization                   | 53%                    | 55.8% after routing (sign-off figure) |
 | Channels between partitions          | at most 12 um          | 4.0 and 12.0 um                       |
-| Insertion, both levels (flat, SS)    | at most 595 ps         | 453.2 ps                              |
-| Skew, both levels (flat, SS / FF)    | at most 100 ps         | 74.4 ps (64.8 ps at FF)               |
-| Port skew, top                       | at most 44.45 ps       | 23.6 ps at SS (25.2 ps in shift)      |
-| Hold buffers                         | under 10% of area      | 1.95% `lane`, 8.13% top               |
+| Insertion, both levels (flat, SS)    | at most 595 ps         | 443.1 ps                              |
+| Skew, both levels (flat, SS / FF)    | at most 100 ps         | 59.2 ps (51.1 ps at FF)               |
+| Port skew, top                       | at most 44.45 ps       | 31.1 ps at SS                         |
+| Hold buffers                         | under 10% of area      | 1.95% `lane`, 6.16% top               |
 | SLVT cells                           | at most 25%            | 0% at both levels                     |
 | Static IR drop, `lane`               | 1.0%                   | 0.42% VDD, 0.41% VSS                  |
-| Static IR drop, top                  | 2.0%                   | 1.33% VDD, 1.31% VSS                  |
+| Static IR drop, top                  | 2.0%                   | 1.32% VDD, 1.33% VSS                  |
 | Static IR drop, both levels          | 3% per rail            | 1.75% (own check)                     |
 | DRC                                  | no marker              | 0 in the windows the deck ran on      |
-| Coverage, lines and branches         | 90%                    | `lane` 100%, `dpd` 95.3% and 92.0%    |
-| Power at TT on the workload          | (reported)             | 197.3 mW                              |
+| Coverage, lines and branches         | 90%                    | `lane` 100%, `dpd` 98.8% and 97.3%    |
+| Power at TT on the workload          | (reported)             | 197.2 mW                              |
 
-The block places 8 x 32,411 + 8,400 = 267,688 cells besides its 64 SRAM
+The block places 8 x 32,411 + 8,066 = 267,354 cells besides its 64 SRAM
 macros, against the 220,000 of the first estimate. The difference lies in
 the partition's carry-save arithmetic and scan flops (section 8.1 of the
 specification, from `scripts/cell_breakdown.py`).
@@ -80,43 +88,37 @@ checkout beside the locked files, gave `SIGNOFF PASS lane` (29 checks) and
 `SIGNOFF PASS dpd` (30 checks) with the release bars met
 (`runs/excerpts/C04_release.txt`). The `sram_power` row of
 `signoff/pending` names no sign-off check, so it does not stop the release.
-Release 1.0 (tag `release-1.0`, run C03) is superseded.
+Release 1.0 (tag `release-1.0`, run C03) is superseded. No release is built
+on C07 yet.
 
 Closed: the specification, interface description and design review; the
 reference model and its self-test; the RTL of both levels at full size,
-frozen since commit 585ce60; the testbench (seven runs, unreset state started
-at random, coverage 100% of lines and branches in `lane` and 95.3% and 92.0%
+frozen since commit 585ce60; the testbench (nine runs, unreset state started
+at random, coverage 100% of lines and branches in `lane` and 98.8% and 97.3%
 in `dpd`, the mutant bars met); the constraints of both levels in both modes;
-both levels to GDS with scan, a balanced clock tree, per-corner repair and a
-scripted two-round ECO stage; the partition's views written one corner a
-session; full sign-off of both levels and every own check from one clean
-rebuild; the hand-off views of both levels with a Liberty read-back against
-flat timing; and CI with coverage on both levels.
+both levels to GDS with scan, a clock tree balanced three times, per-corner
+repair and a scripted two-round ECO stage; the partition's views written
+one corner a session; full sign-off of both levels and every own check on
+C07's layouts; the hand-off views of both levels with a Liberty read-back
+against flat timing; and CI with coverage on both levels.
 
 Open and known weaknesses:
 
-- The T2 banks sit 17.5 ps below the partitions' mean register arrival at
-  SS (384.1 to 421.7 ps against 394.6 to 453.2 ps), because the global
-  route's estimate puts the banks' own trees later than extraction does.
-  A last balance on the extracted layout brought every bank within 9.4 ps
-  below to 15.8 ps above the partitions' mean in run C06, but C06 failed
-  the top's sign-off on slew buffers that the ECO stage had placed off
-  their wires (*Aubagne-DPD Runs*, record 2.25). That balance, and the change
-  below, are on branch `margins-next`, not in this flow.
-- Hold buffers are 8.13% of the top's cell area, under the 10% limit.
-  `scripts/hold_census.tcl` puts 5.09 points on the sample inputs (the 5%
-  derate across the reference register, and the T1 banks 10.3 ps apart at
-  SS)
-  and 2.3 points on the scan shift hops inside T2, which are repaired
-  against the 18 ps hold uncertainty meant for the paths from T1. Repairing
-  those hops without it took the tree stage's hold buffers from 1,100 to 764
-  (run T07); that change is on branch `margins-next`.
-- The ECO stage puts a slew buffer halfway along a wire whose driver is
-  already a BUFx12f, even where that point lies inside a partition, and
-  legalisation then moves the buffer beside the load (run C06).
-- On the flow's extraction some top-level ports read over 300 ps of slew in
-  the last ECO round and are warned, not repaired; sign-off reads every pin
-  at 296.4 ps or less (limit 320 ps).
+- No clean `make signoff` has run at the current flow. C07 was resumed from
+  the top's first ECO round after a fault in the ECO stage (see above).
+- The T1 south bank stands 8.9 ps below its aim after the last balance, so
+  the top's port registers spread 31.1 ps at SS (C04 had 23.6 ps), inside
+  the 44.45 ps limit.
+- Hold buffers are 6.16% of the top's cell area. `scripts/hold_census.tcl`
+  puts 809 of the 961 at the sample inputs (5.19 points), which cover the
+  5% derate across the reference register, 86 on the paths from T1 to T2
+  and 36 on scan shift paths (368 in C04).
+- The ECO stage puts a slew buffer on a placement row, so a wire that runs
+  only through the 4 um row channels between partitions, which have no rows,
+  cannot get one. Such a pin is left with a warning for sign-off to judge;
+  none was over the limit in C07. On the flow's extraction some top-level
+  ports read over 300 ps and are warned, not repaired; sign-off reads every
+  pin at 292.1 ps or less (limit 320 ps).
 - The locked SRAM power is added to the kit's Liberty figure, so sign-off
   counts each SRAM at 3.98 mW where the requirements give 0.8 mW. The
   partition's drop passes at that power (48.6 mW), and the top is given each
@@ -130,10 +132,11 @@ Open and known weaknesses:
   resolves the mean-arrival reference over every register, partitions
   included, so its port paths are not those of sign-off; the hand-off
   read-back uses the sign-off reference.
-- The cell counts by unit in section 8.1 of the specification are those of
-  runs L10 and T05.
-- No bench run simulates both final netlists together, and four review
-  findings (R1, R3, R5, R8) are covered only in part (`doc/design_review.rst`).
+- `make gatesim-flat` runs every bench run on both final netlists together
+  (18 of 18 pass on C07), but outside `make signoff`, with zero delay and
+  two-state cells. Review finding R8 is covered only in part
+  (`doc/design_review.rst`), and the held load of R3 is reached only with
+  `HCLK` at 0.5 ns, four times its nominal rate.
 - In a clean clone the sign-off command finds no locked files beside the
   checkout and marks its lock check not applicable; `signoff lock` and the
   release runs compare them in a checkout beside them and pass.
@@ -158,7 +161,7 @@ signed off).
 | Command              | Does                                                              |
 |----------------------|-------------------------------------------------------------------|
 | `make test`          | the CI checks (the test command), `scripts/ci.sh`                 |
-| `make sim`           | builds the testbench and runs its seven runs                      |
+| `make sim`           | builds the testbench and runs its nine runs                       |
 | `make model-test`    | the reference model's self-test                                   |
 | `make lane-check`    | `lane` through global placement, with the placed checks           |
 | `make lane-targets`  | floorplan and scan targets of the placed `lane`                   |
@@ -166,6 +169,7 @@ signed off).
 | `make dpd-check`     | `dpd` through global placement, with the placed checks            |
 | `make dpd-final`     | `dpd` to GDS on the `lane` views, with the ECO stage              |
 | `make own-checks`    | flat timing, clock report, cell mix, IR, scan shift, reset X      |
+| `make gatesim-flat`  | the bench on both levels' final netlists together (about 20 min)  |
 | `make signoff`       | both levels from a clean build to GDS, sign-off and own checks    |
 | `make handoff`       | the hand-off views of both levels in `build/handoff`, read back   |
 | `make handoff-check` | the Liberty read-back of an existing hand-off                     |
