@@ -77,19 +77,21 @@ macros, against the 220,000 of the first estimate. The difference lies in
 the partition's carry-save arithmetic and scan flops (section 8.1 of the
 specification, from `scripts/cell_breakdown.py`).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit tagged `release-1.1`. Its flow is that of commit
-bb0bf89, and its views are built by `make handoff` from the build of run
-C04 and listed in section 8 of the integration notes, whose figures are
-C04's. The top's Liberty reads back within 2.4 ps of flat timing on every
-port group at SS and FF. `signoff run --release` on C04's build, in a
-checkout beside the locked files, gave `SIGNOFF PASS lane` (29 checks) and
-`SIGNOFF PASS dpd` (30 checks) with the release bars met
-(`runs/excerpts/C04_release.txt`). The `sram_power` row of
+Release 1.2 is the commit tagged `release-1.2`. Its flow is that of commit
+bca069c, and its views are built by `make handoff` from the build of run
+C07 and listed in section 8 of the integration notes, whose figures are
+C07's. The top's Liberty reads back within 2.3 ps of flat timing on every
+port group at SS and FF. `signoff run --release` on C07's build, in a
+checkout of commit aed93f6 beside the locked files, gave `SIGNOFF PASS
+lane` (29 checks) and `SIGNOFF PASS dpd` (30 checks) with the release
+bars met (`runs/excerpts/C07_release.txt`). The `sram_power` row of
 `signoff/pending` names no sign-off check, so it does not stop the release.
-Release 1.0 (tag `release-1.0`, run C03) is superseded. No release is built
-on C07 yet.
+C07 was resumed from the top's first ECO round (see the status above), so
+release 1.1 (tag `release-1.1`, run C04, commit bb0bf89's flow) stays the
+last release whose layouts come from one clean `make signoff` at one
+commit. Release 1.0 (tag `release-1.0`, run C03) is superseded.
 
 Closed: the specification, interface description and design review; the
 reference model and its self-test; the RTL of both levels at full size,
@@ -104,8 +106,9 @@ against flat timing; and CI with coverage on both levels.
 
 Open and known weaknesses:
 
-- No clean `make signoff` has run at the current flow. C07 was resumed from
-  the top's first ECO round after a fault in the ECO stage (see above).
+- No clean `make signoff` has run at the current flow. C07, and release 1.2
+  built on it, was resumed from the top's first ECO round after a fault in
+  the ECO stage (see above).
 - The T1 south bank stands 8.9 ps below its aim after the last balance, so
   the top's port registers spread 31.1 ps at SS (C04 had 23.6 ps), inside
   the 44.45 ps limit.
