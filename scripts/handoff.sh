@@ -328,20 +328,29 @@ manifest() {
 # Reports of the run
 # ----------------------------------------------------------------------------
 # The own checks' logs of the same run: flat timing and the clock report at
-# SS and FF.
+# SS and FF. A log is taken only once its check has ended and passed at both
+# corners, since a hand-off made beside a running make signoff copied the
+# clock report's first lines alone. The logs are read before the views are
+# written, so that a missing or unfinished one stops the hand-off at once.
 reports() {
-  local name
+  local name log corner
   mkdir -p "$out/reports"
   for name in flat-timing clock-report; do
-    [[ -r $build/own/$name.log ]] || fail "cannot read $build/own/$name.log; run make signoff first"
-    cp "$build/own/$name.log" "$out/reports/$name.txt"
+    log=$build/own/$name.log
+    [[ -r $log ]] || fail "cannot read $log; run make signoff first"
+    for corner in slow fast; do
+      grep -q "^PASS: .* at the $corner corner\$" "$log" ||
+        fail "$log has no PASS line for the $corner corner; the check has not ended or has failed"
+    done
+    ! grep -q '^FAIL' "$log" || fail "$log holds a FAIL line"
+    cp "$log" "$out/reports/$name.txt"
   done
 }
 
 start=$SECONDS
 if [[ $action == all ]]; then
-  views
   reports
+  views
 fi
 result=PASS
 check || result=FAIL
