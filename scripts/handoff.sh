@@ -331,10 +331,10 @@ manifest() {
 # SS and FF. A log is taken only once its check has ended and passed at both
 # corners, since a hand-off made beside a running make signoff copied the
 # clock report's first lines alone. The logs are read before the views are
-# written, so that a missing or unfinished one stops the hand-off at once.
-reports() {
+# written, so that a missing or unfinished one stops the hand-off at once,
+# and copied after them, since views() empties the hand-off folder.
+report_logs() {
   local name log corner
-  mkdir -p "$out/reports"
   for name in flat-timing clock-report; do
     log=$build/own/$name.log
     [[ -r $log ]] || fail "cannot read $log; run make signoff first"
@@ -343,14 +343,22 @@ reports() {
         fail "$log has no PASS line for the $corner corner; the check has not ended or has failed"
     done
     ! grep -q '^FAIL' "$log" || fail "$log holds a FAIL line"
-    cp "$log" "$out/reports/$name.txt"
+  done
+}
+
+reports() {
+  local name
+  mkdir -p "$out/reports"
+  for name in flat-timing clock-report; do
+    cp "$build/own/$name.log" "$out/reports/$name.txt"
   done
 }
 
 start=$SECONDS
 if [[ $action == all ]]; then
-  reports
+  report_logs
   views
+  reports
 fi
 result=PASS
 check || result=FAIL
