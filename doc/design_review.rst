@@ -47,9 +47,9 @@ R9    serious   The DAC output budget of 580 ps leaves no     Settled in the spe
 ===============================
 
 Every finding has covering runs or items on the final layouts. The final
-sign-off run is C07, a rebuild of both levels resumed from the top's first
-ECO round, in which ``lane`` signed off with the figures of run L10. Figures
-that the record of C07 does not give are those of run T05, an earlier
+sign-off run is C08, one ``make signoff`` of both levels from a clean
+clone, in which ``lane`` signed off with the figures of run L10. Figures
+that the record of C08 does not give are those of run T05, an earlier
 layout of the top from the same RTL, and are marked with its name. Bench
 runs are judged on the RTL by the sign-off item ``bench`` and on the
 synthesized and final netlists by ``gatesim``, which starts every run from
@@ -57,24 +57,24 @@ three random states and from all ones. In the sign-off of ``lane`` the
 eight partitions are the ``lane`` netlist and the top is RTL. In the
 sign-off of ``dpd`` the top is its netlist and the partitions are RTL. The
 project's ``make gatesim-flat`` runs every bench run on both final
-netlists together, from two random starts, and passed on C07. Timing items
+netlists together, from two random starts, and passed on C08. Timing items
 use the extracted layout with 5% OCV and the specification's uncertainty.
 The covering runs and items are listed in the following table with the run
-that gave each figure, and every item listed passed in C07.
+that gave each figure, and every item listed passed in C08.
 
 ====  ========================================  ========================  ==========================================
 Id    Bench runs and sign-off items             Netlist                   Result and run
 ====  ========================================  ========================  ==========================================
 R1    ``bench`` and ``gatesim``,                RTL, synthesized and      BENCH PASS with 0 errors in 511 transfers
       ``test=resets,seed=1``,                   final netlist of the      a run (T05), both ERROR exits reached
-      ``test=resets,seed=2`` and                top (C07)                 (F01), and every start passes at both
-      ``test=resets,seed=3,hclk_ns=0.5``                                  netlists (L10, C07)
+      ``test=resets,seed=2`` and                top (C08)                 (F01), and every start passes at both
+      ``test=resets,seed=3,hclk_ns=0.5``                                  netlists (L10, C08)
 R2    as R1, with the accesses in the first     as R1                     as R1
       ``HCLK`` cycle after each reset
 R3    ``bench`` and ``gatesim``,                as R1                     BENCH PASS with 0 errors in 375 transfers
       ``test=loads,seed=1``,                                              a run (T05), every load held at 0.5 ns
       ``test=loads,seed=2``,                                              (F01), and every start passes (L10,
-      ``test=loads,seed=3,hclk_ns=0.5`` and                               C07)
+      ``test=loads,seed=3,hclk_ns=0.5`` and                               C08)
       ``test=bypass,seed=1``
 R4    ``slack`` setup/func/SS of ``lane``,      final ``lane`` netlist    +3.9 ps worst, +134.6 ps at the L7 and
       with the L7 and L8 endpoints read from    with scan flops and       +60.6 ps at the L8 endpoints (L10), and
@@ -85,8 +85,8 @@ R5    as R1, with a fabric reset alone and      as R1                     as R1
       that sets or clears bypass
 R6    ``bench`` and ``gatesim``, every run,     RTL, synthesized and      BENCH PASS with 290,720 codes and 0
       with the bursts of                        final netlists of         errors in ``test=bypass,seed=1`` (T05),
-      ``test=bypass,seed=1``                    ``lane`` (L10) and of     and every start passes (L10, C07)
-                                                the top (C07)
+      ``test=bypass,seed=1``                    ``lane`` (L10) and of     and every start passes (L10, C08)
+                                                the top (C08)
 R7    ``sdc`` input_delay and output_delay,     final netlists of both    ``ring_in`` +6.3 ps and ``ring_out``
       ``slack`` and ``clocks`` port_skew of     levels                    +20.2 ps at SS, hold +13.9 ps at FF,
       ``lane``, ``slack`` of ``dpd`` on the                               port skew 20.2 of 44.45 ps (L10), and
@@ -98,11 +98,11 @@ R8    as R1, with a fabric reset of 10 ns at    as R1                     as R1
       write B right after it
 R9    ``sdc`` output_delay, ``slack``           final netlist of the      ``dac_code`` +11.2 ps setup at SS and
       output_setup and output_hold, and         top                       +58.4 ps hold at FF (T05), port skew
-      ``clocks`` port_skew of ``dpd``                                     31.1 of 44.45 ps (C07)
+      ``clocks`` port_skew of ``dpd``                                     31.1 of 44.45 ps (C08)
 ====  ========================================  ========================  ==========================================
 
 The flat timing is one of the project's own checks, which ``make signoff``
-runs beside the sign-off command. In C07 its worst setup slack is +22.5 ps
+runs beside the sign-off command. In C08 its worst setup slack is +22.5 ps
 at SS and its worst hold slack +5.3 ps at FF. The figures of R4 and R7 inside
 the partitions and across their boundaries are those of T05 with L10, given
 in *Aubagne-DPD Runs*, section 2.14. The sign-off of ``dpd`` times the

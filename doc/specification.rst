@@ -529,7 +529,7 @@ placement estimate once it is built, again on the global route, and last on
 the extracted layout of the routed top, each time by delay stages ahead of
 a bank's tap or ahead of a column's two partition pins. The last balance is
 needed because the global route's estimate puts the banks' own trees about
-17 ps later than extraction does. In run C07 every bank lies within 9.7 ps
+17 ps later than extraction does. In run C08 every bank lies within 9.7 ps
 below and 14.4 ps above its aim, the columns' mean of 420.2 ps at SS, and
 the T2 banks within 9.7 ps below and 13.4 ps above it.
 
@@ -538,7 +538,7 @@ from the mean arrival of the top's registers, and with T1 on the mean each
 of the 274 inputs needed about four hold buffers at FF, most of them to
 cover the 5% derate on both clock paths. The lead also adds to the setup
 slack of the long paths from T1 to the T2 banks, and T1 stays inside the
-44.45 ps port skew limit. In run C07 the T1 north bank stands 24.5 ps and
+44.45 ps port skew limit. In run C08 the T1 north bank stands 24.5 ps and
 the T1 south bank 33.9 ps ahead of the columns' mean, and the port skew is
 31.1 ps. No other bank has a designed lead.
 
@@ -602,7 +602,7 @@ SRAM macros, which is 47,354 cells (21.5%) over the estimate of 220,000. All
 of the excess lies in the partition, 6,411 cells over plan in each of its
 eight copies, while the top's own logic stays 3,934 cells under plan.
 
-The figures are those of run C07 (``lane`` equal to run L10), read
+The figures are those of run C08 (``lane`` equal to run L10), read
 from their synthesized and final netlists by ``scripts/cell_breakdown.py``,
 which also splits every unit by cell class. SRAM macros, partitions and the
 tap, fill and decap cells are not counted. Logic is counted with the unit

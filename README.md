@@ -12,28 +12,27 @@ block on a 500 MHz fabric clock. The specification is in
 
 ![dpd routed with its eight partitions](runs/dpd_routed.png)
 
-The top as rebuilt by run C07: two rows of four partitions, the centre
+The top as rebuilt by run C08: two rows of four partitions, the centre
 channel between them, T1 at the west edge and T3 at the east edge.
 
 ## Status
 
-The design is **signed off at commit 47b6fc0** on the layouts of run C07,
-with `SIGNOFF PASS lane` and `SIGNOFF PASS dpd` from the locked limits and
+The design is **signed off at commit ce87840** by run C08: one `make
+signoff` from a clean clone of that commit rebuilt both levels to GDS and
+gave `SIGNOFF PASS lane` and `SIGNOFF PASS dpd` from the locked limits, and
 every own check passed: flat timing and the clock report at SS and FF, cell
 mix, the IR targets, the scan shift through the top's 18 chains and the
-partition's two, and the reset X check. Every figure below comes from C07,
-and `runs/signoff.csv` holds its sign-off figures.
+partition's two, and the reset X check (*Aubagne-DPD Runs*, record 2.32).
+Every figure below comes from C08, and `runs/signoff.csv` holds its
+sign-off figures.
 
-C07 is not one clean `make signoff` at one commit. It started from a clean
-clone of commit 0185b92 and stopped in the top's first ECO round on a fault
-of the ECO stage's new slew step. After the fix (commit bca069c) the same
-build was resumed from that round. Both commits give every earlier stage the
-same inputs, but a clean rebuild of the current flow has not been run. The
-last clean `make signoff` at one commit is run C04 (commit bb0bf89, the
-flow of release 1.1), which passed everything as well. The record check
-of the top's sign-off compares with `runs/signoff.csv`, which was rewritten
-from C07 at commit 47b6fc0, so `SIGNOFF PASS dpd` is from a sign-off run of
-C07's layout at that commit (*Aubagne-DPD Runs*, record 2.29).
+C08 reproduced run C07, the rebuild behind release 1.2 that was resumed
+from the top's first ECO round, to the last figure: the same balance
+stages, the same buffers in both ECO rounds and the same sign-off figures.
+`runs/signoff.csv` had been written from C07 (commit 47b6fc0), so the
+record check passed without a new `--record`. The commits after ce87840
+change only the hand-off script, which `make signoff` does not run, and
+the documents.
 
 Against C04 the flow balances the top's clock once more on the extracted
 layout, repairs the scan shift hops inside T2 without the hold uncertainty
@@ -45,7 +44,7 @@ One item stays open in `signoff/pending`: the locked SRAM power is added to
 the kit's Liberty figure, so sign-off counts each SRAM at 3.98 mW where the
 requirements give 0.8 mW (see the weaknesses below).
 
-| Target                               | Limit                  | Measured (run C07)                    |
+| Target                               | Limit                  | Measured (run C08)                    |
 |--------------------------------------|------------------------|---------------------------------------|
 | Throughput                           | 32 samples per cycle   | 32 (bench)                            |
 | Latency, input port to DAC port      | 13 cycles              | 13 (bench)                            |
@@ -88,10 +87,10 @@ checkout of commit aed93f6 beside the locked files, gave `SIGNOFF PASS
 lane` (29 checks) and `SIGNOFF PASS dpd` (30 checks) with the release
 bars met (`runs/excerpts/C07_release.txt`). The `sram_power` row of
 `signoff/pending` names no sign-off check, so it does not stop the release.
-C07 was resumed from the top's first ECO round (see the status above), so
-release 1.1 (tag `release-1.1`, run C04, commit bb0bf89's flow) stays the
-last release whose layouts come from one clean `make signoff` at one
-commit. Release 1.0 (tag `release-1.0`, run C03) is superseded.
+C07 was resumed from the top's first ECO round; run C08, one clean `make
+signoff` of the same flow, rebuilt its layouts byte for byte apart from
+date stamps (see the status above). Releases 1.0 and 1.1 (tags
+`release-1.0` and `release-1.1`, runs C03 and C04) are superseded.
 
 Closed: the specification, interface description and design review; the
 reference model and its self-test; the RTL of both levels at full size,
@@ -101,14 +100,11 @@ in `dpd`, the mutant bars met); the constraints of both levels in both modes;
 both levels to GDS with scan, a clock tree balanced three times, per-corner
 repair and a scripted two-round ECO stage; the partition's views written
 one corner a session; full sign-off of both levels and every own check on
-C07's layouts; the hand-off views of both levels with a Liberty read-back
+C08's layouts; the hand-off views of both levels with a Liberty read-back
 against flat timing; and CI with coverage on both levels.
 
 Open and known weaknesses:
 
-- No clean `make signoff` has run at the current flow. C07, and release 1.2
-  built on it, was resumed from the top's first ECO round after a fault in
-  the ECO stage (see above).
 - The T1 south bank stands 8.9 ps below its aim after the last balance, so
   the top's port registers spread 31.1 ps at SS (C04 had 23.6 ps), inside
   the 44.45 ps limit.
@@ -119,7 +115,7 @@ Open and known weaknesses:
 - The ECO stage puts a slew buffer on a placement row, so a wire that runs
   only through the 4 um row channels between partitions, which have no rows,
   cannot get one. Such a pin is left with a warning for sign-off to judge;
-  none was over the limit in C07. On the flow's extraction some top-level
+  none was over the limit in C08. On the flow's extraction some top-level
   ports read over 300 ps and are warned, not repaired; sign-off reads every
   pin at 292.1 ps or less (limit 320 ps).
 - The locked SRAM power is added to the kit's Liberty figure, so sign-off
@@ -136,7 +132,7 @@ Open and known weaknesses:
   included, so its port paths are not those of sign-off; the hand-off
   read-back uses the sign-off reference.
 - `make gatesim-flat` runs every bench run on both final netlists together
-  (18 of 18 pass on C07), but outside `make signoff`, with zero delay and
+  (18 of 18 pass on C08), but outside `make signoff`, with zero delay and
   two-state cells. Review finding R8 is covered only in part
   (`doc/design_review.rst`), and the held load of R3 is reached only with
   `HCLK` at 0.5 ns, four times its nominal rate.
@@ -149,7 +145,7 @@ How to rebuild, from a clean checkout with the machine's tools:
 | Command                           | Does                                                       | Time       |
 |-----------------------------------|------------------------------------------------------------|------------|
 | `make test`                       | CI: lock, design, bench, coverage, mutants, `lane` placed  | 18 to 21 min |
-| `make signoff`                    | both levels to GDS, both sign-offs and the own checks      | 3 to 4 h (8 threads) |
+| `make signoff`                    | both levels to GDS, both sign-offs and the own checks      | 4 to 4.5 h (8 threads) |
 | `make handoff HANDOFF_RUN=name`   | every hand-off view in `build/handoff`, read back          | about 8 min |
 
 Every run is recorded in `runs/runs.rst`.
