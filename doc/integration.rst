@@ -13,8 +13,8 @@ chains. Four copies feed one DAC, so a chip with four DACs places 16. The
 function is given in *Aubagne-DPD Transmit Predistorter* and the ports and
 registers in *Aubagne-DPD Interface*.
 
-Both levels pass sign-off, ``dpd`` on run C07 and ``lane`` on run L10,
-rebuilt identically in C07 (see *Aubagne-DPD Runs*). Every figure below names
+Both levels pass sign-off, ``dpd`` on run C08 and ``lane`` on run L10,
+rebuilt identically in C08 (see *Aubagne-DPD Runs*). Every figure below names
 the run that made it. Figures of the top that rest on the partition's Liberty
 view are estimates.
 
@@ -42,7 +42,7 @@ that resolves it again on the flat netlist would include them, so the chip
 must use the resolved arrivals of the hand-off constraints (section 8.5).
 The sign-off limit holds every port register within 5% of the period
 (44.45 ps) of that mean. The largest distance is 31.1 ps at SS, a T1
-register (run C07).
+register (run C08).
 
 The arrival at each group of port registers is given in the following
 table, counted from the clock pin. The T1 registers capture ``smp_data`` and
@@ -56,21 +56,21 @@ top outside the partitions and give the reference mean.
 ================  =====  ======  =========  ========  ========  ========  ========
 Group             Clock  Corner  Registers  Mean ps   Min ps    Max ps    Run
 ================  =====  ======  =========  ========  ========  ========  ========
-T1, samples       clk    SS      273        363.1     356.4     369.8     C07, L10
-T1, samples       clk    TT      273        279.7     273.9     285.5     C07, L10
-T1, samples       clk    FF      273        232.7     227.2     238.1     C07, L10
-T3, DAC codes     clk    SS      256        389.6     379.4     398.9     C07, L10
-T3, DAC codes     clk    TT      256        297.4     289.9     303.9     C07, L10
-T3, DAC codes     clk    FF      256        245.3     239.0     250.5     C07, L10
-AHB-Lite          HCLK   SS      66         71.4      69.9      73.1      C07, L10
-AHB-Lite          HCLK   TT      66         52.5      51.0      54.1      C07, L10
-AHB-Lite          HCLK   FF      66         42.6      41.0      44.2      C07, L10
-top, all          clk    SS      1294       387.5     356.4     407.1     C07, L10
-top, all          clk    TT      1294       294.8     273.9     311.9     C07, L10
-top, all          clk    FF      1294       242.1     227.2     258.3     C07, L10
-top, all          HCLK   SS      90         71.7      69.9      73.1      C07, L10
-top, all          HCLK   TT      90         52.8      51.0      54.1      C07, L10
-top, all          HCLK   FF      90         42.9      41.0      44.3      C07, L10
+T1, samples       clk    SS      273        363.1     356.4     369.8     C08, L10
+T1, samples       clk    TT      273        279.7     273.9     285.5     C08, L10
+T1, samples       clk    FF      273        232.7     227.2     238.1     C08, L10
+T3, DAC codes     clk    SS      256        389.6     379.4     398.9     C08, L10
+T3, DAC codes     clk    TT      256        297.4     289.9     303.9     C08, L10
+T3, DAC codes     clk    FF      256        245.3     239.0     250.5     C08, L10
+AHB-Lite          HCLK   SS      66         71.4      69.9      73.1      C08, L10
+AHB-Lite          HCLK   TT      66         52.5      51.0      54.1      C08, L10
+AHB-Lite          HCLK   FF      66         42.6      41.0      44.2      C08, L10
+top, all          clk    SS      1294       387.5     356.4     407.1     C08, L10
+top, all          clk    TT      1294       294.8     273.9     311.9     C08, L10
+top, all          clk    FF      1294       242.1     227.2     258.3     C08, L10
+top, all          HCLK   SS      90         71.7      69.9      73.1      C08, L10
+top, all          HCLK   TT      90         52.8      51.0      54.1      C08, L10
+top, all          HCLK   FF      90         42.9      41.0      44.3      C08, L10
 ================  =====  ======  =========  ========  ========  ========  ========
 
 The figures come from ``scripts/port_clock_arrival.tcl`` on the flat
@@ -87,13 +87,13 @@ a clock that arrives at the ``clk`` reference mean, counted from the same
 edge at the block's ``clk`` pin. The AHB-Lite manager must be clocked at the
 ``HCLK`` reference mean in the same way. These arrivals are the rows "top,
 all" of the table above (387.5 ps at SS, 294.8 ps at TT and 242.1 ps at FF
-for ``clk``, run C07). The reference moves by 145 ps between SS and FF, so
+for ``clk``, run C08). The reference moves by 145 ps between SS and FF, so
 the chip's branches to the sample source and to the DAC must track the
 block's tree over the corners. Each of the 16 copies needs this against its
 own ``clk`` pin.
 
 The T1 mean lies 24.4 ps before the reference at SS and the T3 mean 2.1 ps
-after it (run C07). The sign-off timing already includes these offsets,
+after it (run C08). The sign-off timing already includes these offsets,
 because it times every register at its own arrival.
 
 2.3 Tolerance
@@ -107,19 +107,19 @@ paths that it shifts, read from the sign-off timing.
 ==================  =====  ========  ======  ===============================  ========
 Clock at the chip   Miss   Limit ps  Corner  Bound by                         Run
 ==================  =====  ========  ======  ===============================  ========
-sample source       late   70.4      SS      setup, ``smp_valid`` to T1       C07
-sample source       early  10.1      FF      hold, ``smp_data`` to T1         C07
-DAC capture         early  21.3      SS      setup, T3 to ``dac_code``        C07
-DAC capture         late   55.0      FF      hold, T3 to ``dac_code``         C07
+sample source       late   70.4      SS      setup, ``smp_valid`` to T1       C08
+sample source       early  10.1      FF      hold, ``smp_data`` to T1         C08
+DAC capture         early  21.3      SS      setup, T3 to ``dac_code``        C08
+DAC capture         late   55.0      FF      hold, T3 to ``dac_code``         C08
 ==================  =====  ========  ======  ===============================  ========
 
 For the outputs, the block keeps 889 - 580 - 27 = 282 ps of the period from
 the reference edge to the ``dac_code`` pins (the period less the DAC's
 580 ps budget and the 27 ps setup uncertainty). The worst code path uses
-260.7 ps of it at SS (run C07), so the DAC may capture up to 282 - 260.7 =
+260.7 ps of it at SS (run C08), so the DAC may capture up to 282 - 260.7 =
 21.3 ps before the reference. For the inputs, the samples have 889 - 400 - 27 =
 462 ps from the port to the T1 capture edge, and the worst sample path uses
-391.6 ps at SS (run C07), so the source may launch up to 462 - 391.6 =
+391.6 ps at SS (run C08), so the source may launch up to 462 - 391.6 =
 70.4 ps after the reference. The minimum delays are 0 ps, so the opposite
 misses are bound by the hold slacks at FF. The early limit of the source adds
 to its own minimum clock-to-output delay, which the 0 ps minimum leaves out.
@@ -191,12 +191,12 @@ each corner (section 8.5).
 =====  ======  =============================================  ==========  ======
 Clock  Corner  Reference register                             Arrival ps  Run
 =====  ======  =============================================  ==========  ======
-clk    SS      ``u_input.win_data[20]$_DFF_P_``               387.1       C07
-clk    TT      ``u_engine.result_rdata[10]$_SDFFE_PP0P_``     294.8       C07
-clk    FF      ``u_engine.cfg_addr[59]$_DFFE_PP_``            242.1       C07
-HCLK   SS      ``u_slave.HRDATA[19]$_SDFF_PN0_``              71.7        C07
-HCLK   TT      ``u_slave.HRDATA[19]$_SDFF_PN0_``              52.8        C07
-HCLK   FF      ``u_slave.HRDATA[16]$_SDFF_PN0_``              42.9        C07
+clk    SS      ``u_input.win_data[20]$_DFF_P_``               387.1       C08
+clk    TT      ``u_engine.result_rdata[10]$_SDFFE_PP0P_``     294.8       C08
+clk    FF      ``u_engine.cfg_addr[59]$_DFFE_PP_``            242.1       C08
+HCLK   SS      ``u_slave.HRDATA[19]$_SDFF_PN0_``              71.7        C08
+HCLK   TT      ``u_slave.HRDATA[19]$_SDFF_PN0_``              52.8        C08
+HCLK   FF      ``u_slave.HRDATA[16]$_SDFF_PN0_``              42.9        C08
 =====  ======  =============================================  ==========  ======
 
 4. Partition abstract
@@ -250,16 +250,16 @@ The clock figures of both levels are given in the following table. The tree
 figures are late arrivals in the flat layout, and the partition's mean
 arrival is counted from its own ``clk`` pin, as its port budgets are. The
 595 ps limit applies to the whole insertion, and its split between the
-levels is a plan. In run C07 the top's tree stays 41 ps inside its planned
+levels is a plan. In run C08 the top's tree stays 41 ps inside its planned
 share.
 
 =============================================  ========  ========  ========  ========  ========
 Quantity                                       Budget    SS ps     TT ps     FF ps     Run
 =============================================  ========  ========  ========  ========  ========
-``clk`` pin to partition clock pins, latest    300 ps    259.0     \-        168.9     C07, L10
-spread of the eight partition clock pins       20 ps     5.7       \-        6.1       C07, L10
-partition clock pin to its latest sink         250 ps    185.1     \-        126.5     C07, L10
-``clk`` pin to the latest flop or SRAM         595 ps    443.1     \-        294.3     C07, L10
+``clk`` pin to partition clock pins, latest    300 ps    259.0     \-        168.9     C08, L10
+spread of the eight partition clock pins       20 ps     5.7       \-        6.1       C08, L10
+partition clock pin to its latest sink         250 ps    185.1     \-        126.5     C08, L10
+``clk`` pin to the latest flop or SRAM         595 ps    443.1     \-        294.3     C08, L10
 mean arrival inside ``lane``                   \-        175.6     133.3     109.8     L10
 ``lane`` port register, farthest from mean     44.45 ps  20.2      18.3      17.4      L10
 =============================================  ========  ========  ========  ========  ========
@@ -282,7 +282,7 @@ positions, for three reasons:
   west margin, the hop from 3 to 4 along the east margin, the window and code
   wiring and the skew between the clock pins. Flat timing of both levels
   checks every position in place, with a worst slack of +22.5 ps for setup at
-  SS and +5.3 ps for hold at FF (runs C07, L10).
+  SS and +5.3 ps for hold at FF (runs C08, L10).
 
 5. Power
 ========
@@ -332,7 +332,7 @@ estimate.
 Level      Power mW    Counted                                                Run
 =========  ==========  =====================================================  ======
 ``lane``   48.6        logic, clock and eight SRAMs at 3.98 mW each           L10
-``dpd``    197.2       top's own logic and clock, eight partitions at 23.2    C07
+``dpd``    197.2       top's own logic and clock, eight partitions at 23.2    C08
                        mW each (estimate)
 =========  ==========  =====================================================  ======
 
@@ -346,10 +346,10 @@ Level              Rail   Drop mV   Drop %    Limit %    Run
 =================  =====  ========  ========  =========  ========
 ``lane``           VDD    2.91      0.415     1.0        L10
 ``lane``           VSS    2.88      0.412     1.0        L10
-``dpd``            VDD    9.26      1.323     2.0        C07
-``dpd``            VSS    9.34      1.334     2.0        C07
-both levels        VDD    12.17     1.739     3.0        C07, L10
-both levels        VSS    12.22     1.746     3.0        C07, L10
+``dpd``            VDD    9.26      1.323     2.0        C08
+``dpd``            VSS    9.34      1.334     2.0        C08
+both levels        VDD    12.17     1.739     3.0        C08, L10
+both levels        VSS    12.22     1.746     3.0        C08, L10
 =================  =====  ========  ========  =========  ========
 
 The analysis ends at the bump pads, so the drop of the chip's package, bumps
@@ -464,17 +464,17 @@ chain takes 1914 shift cycles, 19.14 us at 100 MHz.
 ================  =====  =====  ========  ========  ==========================================
 Top chain n       Clock  Flops  Output    Run       Contents
 ================  =====  =====  ========  ========  ==========================================
-0, 2, 4, ... 14   clk    1914   true      C07, L10  chain 0 of partition n / 2
-1, 3, 5, ... 15   clk    1913   inverted  C07, L10  chain 1 of partition (n - 1) / 2
-16                clk    1290   true      C07       the top's ``clk`` flops
-17                HCLK   82     true      C07       the top's ``HCLK`` flops
+0, 2, 4, ... 14   clk    1914   true      C08, L10  chain 0 of partition n / 2
+1, 3, 5, ... 15   clk    1913   inverted  C08, L10  chain 1 of partition (n - 1) / 2
+16                clk    1290   true      C08       the top's ``clk`` flops
+17                HCLK   82     true      C08       the top's ``HCLK`` flops
 ================  =====  =====  ========  ========  ==========================================
 
 The partition's two chains, on ``scan_in[1:0]`` and ``scan_out[1:0]``, hold
 all of its 3827 flops and are stitched after placement in order of location.
 The top's chains 16 and 17 are stitched in the same way, starting from their
 ``scan_in`` pins. The scan shift simulation passed a random pattern through all 18
-chains of the C07 netlist with the L10 partitions and found no error.
+chains of the C08 netlist with the L10 partitions and found no error.
 
 8. Hand-off files
 =================
@@ -492,31 +492,31 @@ files are listed in the following table, where ``<corner>`` is ``slow``,
 ====================================  =====  ========  ======================================================
 File                                  Level  Run       Contents
 ====================================  =====  ========  ======================================================
-``dpd.gds``                           dpd    C07, L10  layout of the top with the eight partitions merged and
+``dpd.gds``                           dpd    C08, L10  layout of the top with the eight partitions merged and
                                                        an empty SRAM cell (section 8.7)
 ``lane.gds``                          lane   L10       layout of the partition with the same empty SRAM cell
-``dpd.lef``                           dpd    C07       abstract with supply pins on M8 and M9, M1 to M7
+``dpd.lef``                           dpd    C08       abstract with supply pins on M8 and M9, M1 to M7
                                                        blocked (section 8.6)
 ``lane.lef``                          lane   L10       abstract with supply pins on M6, M1 to M6 blocked
-``dpd_<corner>.lib``                  dpd    C07, L10  late timing model, read with ``-max`` (section 8.2)
-``dpd_<corner>_min.lib``              dpd    C07, L10  early timing model, read with ``-min``
+``dpd_<corner>.lib``                  dpd    C08, L10  late timing model, read with ``-max`` (section 8.2)
+``dpd_<corner>_min.lib``              dpd    C08, L10  early timing model, read with ``-min``
 ``lane_<corner>.lib``                 lane   L10       the partition's own timing model (section 8.3)
-``dpd.v``                             dpd    C07       final netlist, partitions as ``lane`` instances
+``dpd.v``                             dpd    C08       final netlist, partitions as ``lane`` instances
 ``lane.v``                            lane   L10       final netlist
-``dpd.spef``                          dpd    C07       parasitics of the top for SS, FF and TT (section 8.4)
+``dpd.spef``                          dpd    C08       parasitics of the top for SS, FF and TT (section 8.4)
 ``lane.spef``                         lane   L10       parasitics of the partition for SS, FF and TT
-``dpd_{func,shift}_<corner>.sdc``     dpd    C07, L10  stand-alone constraints per mode and corner
+``dpd_{func,shift}_<corner>.sdc``     dpd    C08, L10  stand-alone constraints per mode and corner
                                                        (section 8.5)
 ``lane_{func,shift}_<corner>.sdc``    lane   L10       stand-alone constraints per mode and corner
-``references.txt``                    both   C07, L10  reference register and arrivals of every constraint
+``references.txt``                    both   C08, L10  reference register and arrivals of every constraint
                                                        file
-``readback.txt``                      dpd    C07, L10  read-back of the top's Liberty at SS and FF
+``readback.txt``                      dpd    C08, L10  read-back of the top's Liberty at SS and FF
                                                        (section 8.9)
-``reports/flat-timing.txt``           both   C07, L10  setup and hold of every path group across the
+``reports/flat-timing.txt``           both   C08, L10  setup and hold of every path group across the
                                                        partitions at SS and FF (section 8.8)
-``reports/clock-report.txt``          both   C07, L10  insertion at every group of flops, SRAMs and partition
+``reports/clock-report.txt``          both   C08, L10  insertion at every group of flops, SRAMs and partition
                                                        clock pins at SS and FF, with the spread
-``logs/``                             both   C07, L10  log of every step of the hand-off
+``logs/``                             both   C08, L10  log of every step of the hand-off
 ``MANIFEST``                          both   \-        run, build, commit, SPEF choice, read-back verdict and
                                                        the size and SHA-256 of every file
 ====================================  =====  ========  ======================================================
@@ -603,9 +603,9 @@ the following table, as the range over every check or table of each corner.
 ======  ======  ==================  ============  ==================  ========
 Corner  Checks  Checks moved, ps    Delay tables  Tables shifted, ps  Run
 ======  ======  ==================  ============  ==================  ========
-SS      1349    6.58 to 31.86       1188          -26.62 to 17.89     C07, L10
-TT      1349    4.70 to 24.98       1188          -18.16 to 20.18     C07, L10
-FF      1349    3.63 to 21.49       1188          -13.14 to 21.53     C07, L10
+SS      1349    6.58 to 31.86       1188          -26.62 to 17.89     C08, L10
+TT      1349    4.70 to 24.98       1188          -18.16 to 20.18     C08, L10
+FF      1349    3.63 to 21.49       1188          -13.14 to 21.53     C08, L10
 ======  ======  ==================  ============  ==================  ========
 
 8.3 Liberty of the partition
@@ -635,7 +635,7 @@ set, so the three extractions of a level are equal. ``make handoff`` compares
 them with their date lines left out and writes one file per level when they
 are equal, ``dpd.spef`` and ``lane.spef``, which the ``MANIFEST`` records.
 If they differed it would write ``<level>_<corner>.spef`` as sign-off
-extracted them. C07 gave one file per level.
+extracted them. C08 gave one file per level.
 
 ``dpd.spef`` holds the top's own nets with each partition as a cell, and
 ``lane.spef`` one partition. Flat timing reads the top first and then the
@@ -676,12 +676,12 @@ top's functional and shift files hold the same numbers.
 =====  ======  =====  ======  ========  ========  ======================================================  ========
 Level  Mode    Clock  Corner  Late ps   Early ps  Reference register                                      Run
 =====  ======  =====  ======  ========  ========  ======================================================  ========
-dpd    both    clk    SS      414.65    358.65    ``u_input.win_data[33]$_DFF_P_``                        C07, L10
-dpd    both    clk    TT      316.07    272.16    ``u_output.dac_code[104]$_DFF_P_``                      C07, L10
-dpd    both    clk    FF      258.37    224.87    ``u_engine.cfg_addr[56]$_DFFE_PP_``                     C07, L10
-dpd    both    HCLK   SS      78.59     64.78     ``u_slave.HRDATA[19]$_SDFF_PN0_``                       C07, L10
-dpd    both    HCLK   TT      57.49     48.05     ``u_slave.HRDATA[19]$_SDFF_PN0_``                       C07, L10
-dpd    both    HCLK   FF      46.57     39.22     ``u_slave.HRDATA[16]$_SDFF_PN0_``                       C07, L10
+dpd    both    clk    SS      414.65    358.65    ``u_input.win_data[33]$_DFF_P_``                        C08, L10
+dpd    both    clk    TT      316.07    272.16    ``u_output.dac_code[104]$_DFF_P_``                      C08, L10
+dpd    both    clk    FF      258.37    224.87    ``u_engine.cfg_addr[56]$_DFFE_PP_``                     C08, L10
+dpd    both    HCLK   SS      78.59     64.78     ``u_slave.HRDATA[19]$_SDFF_PN0_``                       C08, L10
+dpd    both    HCLK   TT      57.49     48.05     ``u_slave.HRDATA[19]$_SDFF_PN0_``                       C08, L10
+dpd    both    HCLK   FF      46.57     39.22     ``u_slave.HRDATA[16]$_SDFF_PN0_``                       C08, L10
 lane   func    clk    SS      190.83    160.52    ``strip[3].u_datapath/feed_product_l4[0][20]$_DFF_P_``  L10
 lane   func    clk    TT      144.19    122.50    ``strip[3].u_datapath/out_product_l9[0][41]$_DFF_P_``   L10
 lane   func    clk    FF      118.80    100.93    ``strip[1].u_datapath/feed_sum_l5[0][37]$_DFF_P_``      L10
@@ -692,7 +692,7 @@ lane   shift   clk    FF      123.71    104.43    ``strip[3].u_datapath/own_samp
 
 For ``clk`` the hand-off resolved a different register from the one sign-off
 chose at every corner (section 3.3). Its arrival, midway between late and
-early, lies 0.5 to 0.7 ps before that of sign-off's register (run C07), so
+early, lies 0.5 to 0.7 ps before that of sign-off's register (run C08), so
 the port slacks under the hand-off constraints differ from those of section
 2.3 by less than 1 ps.
 
@@ -705,7 +705,7 @@ table. Every blockage covers the whole outline.
 ============  ============================  =========================================  ========  ======
 Abstract      Signal pins                   Supply pins, each net                      Blocked   Run
 ============  ============================  =========================================  ========  ======
-``dpd.lef``   M4 on the west and east       83 vertical M9 and 41 horizontal M8        M1 to M7  C07
+``dpd.lef``   M4 on the west and east       83 vertical M9 and 41 horizontal M8        M1 to M7  C08
               edges, M5 on the south edge   straps, 1.6 um wide at a pitch of 5.4 um
 ``lane.lef``  M4 on the west and east       17 horizontal M6 straps, 0.288 um wide     M1 to M6  L10
               edges, M5 on the south and    at a pitch of 5.4 um
@@ -762,28 +762,28 @@ groups are compared: the samples to the ``clk`` registers, ``clk`` to
 the AHB-Lite outputs. Every slack of the view must lie within 5 ps of flat
 timing.
 
-The read-back of the C07 view is given in the following table, from
+The read-back of the C08 view is given in the following table, from
 ``readback.txt``.
 
 ================  =====  ======  ========  ========  =============  ========
 Port group        Check  Corner  View ps   Flat ps   Difference ps  Run
 ================  =====  ======  ========  ========  =============  ========
-samples           setup  SS      72.14     70.89     1.25           C07, L10
-samples           hold   SS      59.46     59.33     0.13           C07, L10
-DAC codes         setup  SS      20.61     20.77     -0.16          C07, L10
-DAC codes         hold   SS      114.09    112.79    1.30           C07, L10
-AHB-Lite inputs   setup  SS      374.06    372.12    1.94           C07, L10
-AHB-Lite inputs   hold   SS      41.25     42.58     -1.33          C07, L10
-AHB-Lite outputs  setup  SS      789.95    791.57    -1.62          C07, L10
-AHB-Lite outputs  hold   SS      114.28    112.01    2.27           C07, L10
-samples           setup  FF      204.49    203.91    0.58           C07, L10
-samples           hold   FF      9.68      9.69      -0.01          C07, L10
-DAC codes         setup  FF      134.59    134.73    -0.14          C07, L10
-DAC codes         hold   FF      56.10     55.47     0.63           C07, L10
-AHB-Lite inputs   setup  FF      608.50    607.42    1.08           C07, L10
-AHB-Lite inputs   hold   FF      11.07     12.05     -0.98          C07, L10
-AHB-Lite outputs  setup  FF      884.51    885.64    -1.13          C07, L10
-AHB-Lite outputs  hold   FF      53.39     52.05     1.34           C07, L10
+samples           setup  SS      72.14     70.89     1.25           C08, L10
+samples           hold   SS      59.46     59.33     0.13           C08, L10
+DAC codes         setup  SS      20.61     20.77     -0.16          C08, L10
+DAC codes         hold   SS      114.09    112.79    1.30           C08, L10
+AHB-Lite inputs   setup  SS      374.06    372.12    1.94           C08, L10
+AHB-Lite inputs   hold   SS      41.25     42.58     -1.33          C08, L10
+AHB-Lite outputs  setup  SS      789.95    791.57    -1.62          C08, L10
+AHB-Lite outputs  hold   SS      114.28    112.01    2.27           C08, L10
+samples           setup  FF      204.49    203.91    0.58           C08, L10
+samples           hold   FF      9.68      9.69      -0.01          C08, L10
+DAC codes         setup  FF      134.59    134.73    -0.14          C08, L10
+DAC codes         hold   FF      56.10     55.47     0.63           C08, L10
+AHB-Lite inputs   setup  FF      608.50    607.42    1.08           C08, L10
+AHB-Lite inputs   hold   FF      11.07     12.05     -0.98          C08, L10
+AHB-Lite outputs  setup  FF      884.51    885.64    -1.13          C08, L10
+AHB-Lite outputs  hold   FF      53.39     52.05     1.34           C08, L10
 ================  =====  ======  ========  ========  =============  ========
 
 The TT view, the test ports and ``rst_n`` are not read back.
