@@ -76,21 +76,22 @@ macros, against the 220,000 of the first estimate. The difference lies in
 the partition's carry-save arithmetic and scan flops (section 8.1 of the
 specification, from `scripts/cell_breakdown.py`).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit tagged `release-1.2`. Its flow is that of commit
-bca069c, and its views are built by `make handoff` from the build of run
-C07 and listed in section 8 of the integration notes, whose figures are
-C07's. The top's Liberty reads back within 2.3 ps of flat timing on every
-port group at SS and FF. `signoff run --release` on C07's build, in a
-checkout of commit aed93f6 beside the locked files, gave `SIGNOFF PASS
+Release 1.3 is the commit tagged `release-1.3`. Its flow is that of commit
+ce87840, and its views are built by `make handoff` from the build of run
+C08 and listed in section 8 of the integration notes, whose figures are
+C08's. The top's Liberty reads back within 2.3 ps of flat timing on every
+port group at SS and FF. `signoff run --release` on C08's build, in a
+checkout of commit 68d2294 beside the locked files, gave `SIGNOFF PASS
 lane` (29 checks) and `SIGNOFF PASS dpd` (30 checks) with the release
-bars met (`runs/excerpts/C07_release.txt`). The `sram_power` row of
+bars met (`runs/excerpts/C08_release.txt`). The `sram_power` row of
 `signoff/pending` names no sign-off check, so it does not stop the release.
-C07 was resumed from the top's first ECO round; run C08, one clean `make
-signoff` of the same flow, rebuilt its layouts byte for byte apart from
-date stamps (see the status above). Releases 1.0 and 1.1 (tags
-`release-1.0` and `release-1.1`, runs C03 and C04) are superseded.
+Its layouts come from one clean `make signoff` at one commit (run C08), and
+equal those of release 1.2 (run C07, which was resumed from the top's
+first ECO round) apart from date stamps. Releases 1.0, 1.1 and 1.2 (tags
+`release-1.0`, `release-1.1` and `release-1.2`, runs C03, C04 and C07) are
+superseded.
 
 Closed: the specification, interface description and design review; the
 reference model and its self-test; the RTL of both levels at full size,
@@ -144,7 +145,7 @@ How to rebuild, from a clean checkout with the machine's tools:
 
 | Command                           | Does                                                       | Time       |
 |-----------------------------------|------------------------------------------------------------|------------|
-| `make test`                       | CI: lock, design, bench, coverage, mutants, `lane` placed  | 18 to 21 min |
+| `make test`                       | CI: lock, design, bench, coverage, mutants, `lane` placed  | 18 to 22 min |
 | `make signoff`                    | both levels to GDS, both sign-offs and the own checks      | 4 to 4.5 h (8 threads) |
 | `make handoff HANDOFF_RUN=name`   | every hand-off view in `build/handoff`, read back          | about 8 min |
 
