@@ -79,8 +79,8 @@ specification, from `scripts/cell_breakdown.py`).
 ## Release 1.3
 
 Release 1.3 is the commit tagged `release-1.3`. Its flow is that of commit
-ce87840, and its views are built by `make handoff` from the build of run
-C08 and listed in section 8 of the integration notes, whose figures are
+ce87840, and its views are built by `make handoff`, with the hand-off
+script of commit a66992e, from the build of run C08 and listed in section 8 of the integration notes, whose figures are
 C08's. The top's Liberty reads back within 2.3 ps of flat timing on every
 port group at SS and FF. `signoff run --release` on C08's build, in a
 checkout of commit 68d2294 beside the locked files, gave `SIGNOFF PASS
