@@ -149,22 +149,24 @@ AHB-Lite inputs     HCLK   input   1000    0       ``HCLK`` mean   ``HRESETn``, 
                                                                    ``HBURST``, ``HPROT``, ``HWDATA``,
                                                                    ``HREADY``
 AHB-Lite outputs    HCLK   output  1000    0       ``HCLK`` mean   ``HRDATA``, ``HREADYOUT``, ``HRESP``
-core test inputs    clk    input   444.5   0       ``clk`` mean    ``test_mode``, ``scan_en``,
-                                                                   ``scan_in[16:0]``
+core scan inputs    clk    input   444.5   0       ``clk`` mean    ``scan_in[16:0]``
 core scan outputs   clk    output  444.5   0       ``clk`` mean    ``scan_out[16:0]``
 fabric scan input   HCLK   input   1000    0       ``HCLK`` mean   ``scan_in[17]``
 fabric scan output  HCLK   output  1000    0       ``HCLK`` mean   ``scan_out[17]``
+mode inputs         \-     held 0  \-      \-      \-              ``test_mode``, ``scan_en``
 ==================  =====  ======  ======  ======  ==============  ========================================
 
-``rst_n`` has no clock. Its wire to the reset synchronizer is bounded to
-889 ps with the clock latency ignored, and it has no hold check because the
-synchronizer absorbs any arrival.
+``test_mode`` and ``scan_en`` are held constant in each mode (section 7.1),
+so no path starts from them and they have no budget. ``rst_n`` has no clock.
+Its wire to the reset synchronizer is bounded to 889 ps with the clock
+latency ignored, and it has no hold check because the synchronizer absorbs
+any arrival.
 
 3.2 Scan shift
 --------------
 
-In scan shift both clocks run at 10 ns and every port has half the period,
-from ``constraints/dpd_shift.sdc``, as listed in the following table.
+In scan shift both clocks run at 10 ns and every timed port has half the
+period, from ``constraints/dpd_shift.sdc``, as listed in the following table.
 ``rst_n`` drives the core reset directly in test mode and is timed like any
 other tester input.
 
@@ -172,11 +174,11 @@ other tester input.
 Port group          Clock  Delay   Max ps  Min ps  Reference       Ports
 ==================  =====  ======  ======  ======  ==============  ========================================
 core inputs         clk    input   5000    0       ``clk`` mean    ``smp_data``, ``smp_valid``, ``rst_n``,
-                                                                   ``test_mode``, ``scan_en``,
                                                                    ``scan_in[16:0]``
 core outputs        clk    output  5000    0       ``clk`` mean    ``dac_code``, ``scan_out[16:0]``
 fabric inputs       HCLK   input   5000    0       ``HCLK`` mean   AHB-Lite inputs, ``scan_in[17]``
 fabric outputs      HCLK   output  5000    0       ``HCLK`` mean   AHB-Lite outputs, ``scan_out[17]``
+mode inputs         \-     held 1  \-      \-      \-              ``test_mode``, ``scan_en``
 ==================  =====  ======  ======  ======  ==============  ========================================
 
 3.3 Reference registers
@@ -367,7 +369,8 @@ The two resets are listed in the following table. Each may be asserted
 alone, with the other or in either order, and the minimum lengths are those
 of each reset alone. Both clocks must run while either reset is low, because
 the flops reset synchronously and each side sees the other's reset through a
-synchronizer.
+synchronizer. Outside reset either clock may stop. A ``CONTROL`` or CONFIG
+access then waits until both run.
 
 ===========  =====  =================================  ==================  =======================================
 Reset        Clock  Kind                               Minimum low         Release
@@ -391,9 +394,9 @@ After power-up the block is brought up as follows:
 1. Start ``clk`` and ``HCLK`` with ``test_mode`` and ``scan_en`` low.
 2. Hold ``rst_n`` low for at least 12 ``clk`` cycles and ``HRESETn`` low for
    at least 5 ``HCLK`` cycles.
-3. Release both resets. The block is in bypass, and its codes are 0x80 or
-   bypassed samples for 13 cycles after ``rst_n`` rises, then bypassed
-   samples.
+3. Release both resets. The block is in bypass, and its codes are 0x80
+   until the first slot captured after the core leaves reset appears, then
+   bypassed samples (*Aubagne-DPD Interface*, section 2).
 4. Load the SRAM words, tables and weights of all 32 lanes. They are not
    reset and hold unknown values after power-up, so every entry must be
    written. A load that comes before bypass has settled is held until it has.

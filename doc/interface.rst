@@ -6,9 +6,10 @@ Aubagne-DPD Interface
 ==================
 
 The ports of ``dpd`` are listed in the following table. Every input except
-``rst_n`` is timed against its clock. Scan chains 0 to 16 belong to ``clk``
-and scan chain 17 to ``HCLK``. Bit 0 of every bus is its least significant
-bit.
+``rst_n``, ``test_mode`` and ``scan_en`` is timed against its clock.
+``test_mode`` and ``scan_en`` are constant in each mode. Scan chains 0 to 16
+belong to ``clk`` and scan chain 17 to ``HCLK``. Bit 0 of every bus is its
+least significant bit.
 
 ==================  =====  =====  ======  ==========================================
 Port                Dir    Width  Clock   Function
@@ -32,8 +33,8 @@ Port                Dir    Width  Clock   Function
 ``HRDATA``          out    32     HCLK    read data
 ``HREADYOUT``       out    1      HCLK    slave ready
 ``HRESP``           out    1      HCLK    0 OKAY, 1 ERROR
-``test_mode``       in     1      clk     1 in every test mode, 0 in function
-``scan_en``         in     1      clk     scan shift enable
+``test_mode``       in     1      \-      1 in every test mode, 0 in function
+``scan_en``         in     1      \-      scan shift enable
 ``scan_in``         in     18     both    scan chain inputs, bit c for chain c
 ``scan_out``        out    18     both    scan chain outputs, bit c for chain c
 ==================  =====  =====  ======  ==========================================
@@ -51,10 +52,14 @@ latency of 13 cycles.
 
 For lane j, the code is that of section 2.2 of *Aubagne-DPD Transmit
 Predistorter*. An invalid slot gives 0x80 on every lane, a bypassed slot the
-sample b with bit 7 inverted. From the fifth cycle after ``rst_n`` falls
-until it rises, every code is 0x80. For 13 cycles after the reset ends
-every code is 0x80 or a bypassed sample. Slots already in the pipeline when
-``rst_n`` falls may leave during the first four cycles.
+sample b with bit 7 inverted.
+
+From the fifth ``clk`` edge after ``rst_n`` falls every code is 0x80. At the
+first four edges each code is its slot's code or 0x80. The core leaves reset
+on the second ``clk`` edge after ``rst_n`` rises (section 5.2 of
+*Aubagne-DPD Transmit Predistorter*). The first slot processed after a core
+reset is the one captured at the first ``clk`` edge after the core leaves
+reset. Every code is 0x80 until that slot's codes appear.
 
 3. Registers
 ============
@@ -108,9 +113,10 @@ then ``HREADYOUT`` high with ``HRESP`` high. ``HRDATA`` is valid in the last
 cycle of an OKAY read and zero otherwise.
 
 A handshake passes two synchronizers in each direction, so its wait states
-depend on the phase of the clocks. A CONTROL access takes about seven wait
-states and a CONFIG access in settled bypass about ten. A transfer that finds
-the previous handshake still closing waits for it, so a burst of accesses
+depend on the phase of the clocks. At the periods of section 5.1 of
+*Aubagne-DPD Transmit Predistorter*, an isolated ``CONTROL`` access takes 6
+or 7 wait states and a CONFIG access in settled bypass 9. A transfer that
+finds the previous handshake still closing waits for it, so a burst of accesses
 completes in order, one at a time.
 
 4.2 Outcomes of colliding requests
@@ -132,8 +138,11 @@ SRAM port: a load and the functional read      only meet in settled bypass, wher
                                                functional read is unused; the load wins
 table or weight write and the datapath read    only meet in settled bypass, where the hidden
                                                state and correction are forced to zero
-core reset during a ``CONTROL`` or CONFIG      ERROR; the access may or may not have taken
-access                                         effect; no later access is affected
+core reset during a ``CONTROL`` or CONFIG      ERROR once the slave sees the reset. An access
+access                                         that completes before then ends OKAY and has
+                                               taken effect. An access ended with ERROR may
+                                               or may not have taken effect, and no later
+                                               access is affected.
 access in the first ``HCLK`` cycle after a     ERROR until the slave sees the core out of
 core reset ends                                reset, then normal
 fabric reset during an access                  the access is dropped by the slave; if the
@@ -154,8 +163,7 @@ Reset        Minimum low                                 Release
 ===========  ==========================================  =======================
 ``rst_n``    12 ``clk`` cycles (10.7 ns, five ``HCLK``    asynchronous
              cycles)
-``HRESETn``  5 ``HCLK`` cycles (10 ns, 12 ``clk``        on an ``HCLK`` edge
-             cycles)
+``HRESETn``  5 ``HCLK`` cycles (10 ns)                     on an ``HCLK`` edge
 ===========  ==========================================  =======================
 
 6. Partition ports

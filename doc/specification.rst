@@ -286,7 +286,9 @@ Clock     Port    Period     Domain
 ``HCLK``  HCLK    2.0 ns     AHB-Lite slave and ``STATUS``
 ========  ======  =========  ===============================================
 
-Both clocks run at 100 MHz (10 ns) in scan shift.
+The rules and minimum lengths of sections 2.4, 4 and 5, and the wait states
+of *Aubagne-DPD Interface*, section 4.1, hold at these periods. Both clocks
+run at 100 MHz (10 ns) in scan shift.
 
 5.2 Core reset
 --------------
@@ -300,9 +302,8 @@ the SRAMs, tables and weights keep their contents through any reset.
 A core reset alone sets ``CONTROL.BYPASS``, clears the settled count, clears
 every valid bit of the pipeline, sets every bypass bit of the pipeline and
 clears the hidden state. The core reset reaches each partition through one
-register in the top and the partition's port register, so the codes are 0x80
-from the fifth cycle after ``rst_n`` falls until it rises. For 13 cycles after
-``rst_n`` rises the codes are 0x80 or bypassed samples only.
+register in the top and the partition's port register. The codes around a
+core reset are given in *Aubagne-DPD Interface*, section 2.
 
 The slave sees the core reset through a two-flop synchronizer into ``HCLK``.
 While it sees it, every ``CONTROL`` or CONFIG access gets ERROR, and a

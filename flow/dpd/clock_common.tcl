@@ -97,9 +97,10 @@ proc column_clock_pins { column } {
 # Port budgets and repair settings
 # ----------------------------------------------------------------------------
 # scan_en is left free in the flow so that the shift paths from QN to SI get
-# hold repair too, and its setup is left to the shift period. test_mode is
-# freed and untimed for the same reason as in resize_pre.tcl. Sign-off holds
-# both in each mode by the mode's own SDC.
+# hold repair too, and its setup is left untimed, since sign-off holds
+# scan_en constant in both modes. test_mode is freed and untimed for the
+# same reason as in resize_pre.tcl. Sign-off holds both in each mode by the
+# mode's own SDC.
 proc read_flow_sdc { } {
   set ::clock_tree_built 1
   read_sdc $::env(DPD_SDC)

@@ -9,8 +9,8 @@
 # rebuffering stops on a net of that fanout (RSZ-2008).
 unset_case_analysis [get_ports scan_en]
 
-# Setup from scan_en is a shift-mode path at 10 ns, so the flow does not
-# time it at the core period. Sign-off holds scan_en constant in func.
+# Sign-off holds scan_en constant in both modes (0 in func, 1 in shift), so
+# it times no path from it, and the flow leaves its setup untimed too.
 set_false_path -setup -from [get_ports scan_en]
 
 # test_mode is held in both modes, so sign-off times no path from it, but it

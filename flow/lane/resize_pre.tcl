@@ -7,5 +7,6 @@
 # repair_design builds the enable's buffer tree.
 unset_case_analysis [get_ports scan_en]
 
-# Sign-off times scan_en only in shift, at 10 ns.
+# Sign-off holds scan_en constant in both modes (0 in func, 1 in shift), so
+# it times no path from it, and the flow leaves its setup untimed too.
 set_false_path -setup -from [get_ports scan_en]

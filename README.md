@@ -31,8 +31,8 @@ from the top's first ECO round, to the last figure: the same balance
 stages, the same buffers in both ECO rounds and the same sign-off figures.
 `runs/signoff.csv` had been written from C07 (commit 47b6fc0), so the
 record check passed without a new `--record`. The commits after ce87840
-change only the hand-off script, which `make signoff` does not run, and
-the documents.
+change only the hand-off script, which `make signoff` does not run, the
+documents, and comments in three flow scripts, which change no command.
 
 Against C04 the flow balances the top's clock once more on the extracted
 layout, repairs the scan shift hops inside T2 without the hold uncertainty
@@ -76,22 +76,25 @@ macros, against the 220,000 of the first estimate. The difference lies in
 the partition's carry-save arithmetic and scan flops (section 8.1 of the
 specification, from `scripts/cell_breakdown.py`).
 
-## Release 1.3
+## Releases
 
-Release 1.3 is the commit tagged `release-1.3`. Its flow is that of commit
-ce87840, and its views are built by `make handoff`, with the hand-off
-script of commit a66992e, from the build of run C08 and listed in section 8 of the integration notes, whose figures are
-C08's. The top's Liberty reads back within 2.3 ps of flat timing on every
-port group at SS and FF. `signoff run --release` on C08's build, in a
+| Release | Commit  | Run | State      |
+|---------|---------|-----|------------|
+| 1.3     | d8c9482 | C08 | current    |
+| 1.2     | ce87840 | C07 | superseded |
+| 1.1     | 073f774 | C04 | superseded |
+| 1.0     | 189b1d5 | C03 | superseded |
+
+Release 1.3's flow is that of commit ce87840, and its views are built by
+`make handoff`, with the hand-off script of commit a66992e, from the build
+of run C08 and listed in section 8 of the integration notes, whose figures
+are C08's. The top's Liberty reads back within 2.3 ps of flat timing on
+every port group at SS and FF. `signoff run --release` on C08's build, in a
 checkout of commit 68d2294 beside the locked files, gave `SIGNOFF PASS
-lane` (29 checks) and `SIGNOFF PASS dpd` (30 checks) with the release
-bars met (`runs/excerpts/C08_release.txt`). The `sram_power` row of
+lane` (29 checks) and `SIGNOFF PASS dpd` (30 checks) with the release bars
+met (`runs/excerpts/C08_release.txt`). The `sram_power` row of
 `signoff/pending` names no sign-off check, so it does not stop the release.
-Its layouts come from one clean `make signoff` at one commit (run C08), and
-equal those of release 1.2 (run C07, which was resumed from the top's
-first ECO round) apart from date stamps. Releases 1.0, 1.1 and 1.2 (tags
-`release-1.0`, `release-1.1` and `release-1.2`, runs C03, C04 and C07) are
-superseded.
+The commits after d8c9482 change documents and comments only.
 
 Closed: the specification, interface description and design review; the
 reference model and its self-test; the RTL of both levels at full size,
