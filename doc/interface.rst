@@ -166,6 +166,10 @@ Reset        Minimum low                                 Release
 ``HRESETn``  5 ``HCLK`` cycles (10 ns)                     on an ``HCLK`` edge
 ===========  ==========================================  =======================
 
+From the first ``HCLK`` edge at which ``HRESETn`` is low until the edge that
+releases it, the slave drives ``HREADYOUT`` high, ``HRESP`` low (OKAY) and
+``HRDATA`` zero.
+
 6. Partition ports
 ==================
 

@@ -52,6 +52,15 @@ Run                           Checks
                               ends, largest and smallest weights
 ============================  ================================================================
 
+Every run also checks the slave's outputs in a fabric reset: at each
+falling edge of ``HCLK`` after a rising edge that saw ``HRESETn`` low,
+``HREADYOUT`` must be high, ``HRESP`` low and ``HRDATA`` zero (*Aubagne-DPD
+Interface*, section 5). Every run starts in both resets, and
+``test=resets`` adds fabric resets in traffic. The check fails in every run
+with the reset value of ``HRESP`` inverted in the slave, and in
+``test=bypass +seed=1`` with that of ``HREADYOUT`` or ``HRDATA`` inverted
+(run F02).
+
 The workload reports 32 samples per cycle and a latency of 13 cycles, found
 by searching delays 1 to 24 for the only one that matches.
 

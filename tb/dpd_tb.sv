@@ -117,6 +117,22 @@ module dpd_tb;
     end
   end
 
+  // While HRESETn is low the slave drives HREADYOUT high, HRESP OKAY and
+  // HRDATA zero (Aubagne-DPD Interface, section 5). Read at the falling edge
+  // after each rising edge that saw HRESETn low, in every run.
+  logic fabric_reset_edge = 1'b0;
+
+  always @(posedge HCLK) begin
+    fabric_reset_edge <= !HRESETn;
+  end
+
+  always @(negedge HCLK) begin
+    if (fabric_reset_edge && (HREADYOUT !== 1'b1 || HRESP !== 1'b0 || HRDATA !== 32'h0)) begin
+      sb.fail($sformatf("in fabric reset: HREADYOUT %b HRESP %b HRDATA 0x%08h, expected 1, 0, 0",
+                        HREADYOUT, HRESP, HRDATA));
+    end
+  end
+
   task automatic finish_run();
     $display("bench %s seed %0d: %0d slots checked, %0d codes, %0d transfers, %0d errors",
              test_name, seed, sb.slots_checked, sb.codes_compared, sb.transfer_count,
