@@ -31,8 +31,12 @@ from the top's first ECO round, to the last figure: the same balance
 stages, the same buffers in both ECO rounds and the same sign-off figures.
 `runs/signoff.csv` had been written from C07 (commit 47b6fc0), so the
 record check passed without a new `--record`. The commits after ce87840
-change only the hand-off script, which `make signoff` does not run, the
-documents, and comments in three flow scripts, which change no command.
+change the hand-off script, which `make signoff` does not run, the
+documents, comments in three flow scripts, which change no command, and
+the testbench, which gained a check of the slave's outputs in a fabric
+reset (commit b8b3756). That check passes in the sign-off command's bench,
+coverage and mutant checks at RTL (run F02), but has not run on C08's
+netlists.
 
 Against C04 the flow balances the top's clock once more on the extracted
 layout, repairs the scan shift hops inside T2 without the hold uncertainty
@@ -94,7 +98,8 @@ checkout of commit 68d2294 beside the locked files, gave `SIGNOFF PASS
 lane` (29 checks) and `SIGNOFF PASS dpd` (30 checks) with the release bars
 met (`runs/excerpts/C08_release.txt`). The `sram_power` row of
 `signoff/pending` names no sign-off check, so it does not stop the release.
-The commits after d8c9482 change documents and comments only.
+The commits after d8c9482 change documents and comments, and add the
+testbench's fabric-reset check of commit b8b3756.
 
 Closed: the specification, interface description and design review; the
 reference model and its self-test; the RTL of both levels at full size,
@@ -140,6 +145,10 @@ Open and known weaknesses:
   two-state cells. Review finding R8 is covered only in part
   (`doc/design_review.rst`), and the held load of R3 is reached only with
   `HCLK` at 0.5 ns, four times its nominal rate.
+- The testbench's check of the slave's outputs in a fabric reset (commit
+  b8b3756) has passed at RTL (run F02) and once on the top's synthesized
+  netlist, but not on the final netlists: neither the sign-off command's
+  gate-level simulation nor `make gatesim-flat` has run since it was added.
 - In a clean clone the sign-off command finds no locked files beside the
   checkout and marks its lock check not applicable; `signoff lock` and the
   release runs compare them in a checkout beside them and pass.
