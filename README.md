@@ -17,26 +17,26 @@ channel between them, T1 at the west edge and T3 at the east edge.
 
 ## Status
 
-The design is **signed off at commit ce87840** by run C08: one `make
+The design is **signed off at commit c1d9306** by run C09: one `make
 signoff` from a clean clone of that commit rebuilt both levels to GDS and
 gave `SIGNOFF PASS lane` and `SIGNOFF PASS dpd` from the locked limits, and
 every own check passed: flat timing and the clock report at SS and FF, cell
 mix, the IR targets, the scan shift through the top's 18 chains and the
-partition's two, and the reset X check (*Aubagne-DPD Runs*, record 2.32).
-Every figure below comes from C08, and `runs/signoff.csv` holds its
-sign-off figures.
+partition's two, and the reset X check (*Aubagne-DPD Runs*, record 2.35).
+C09 has the flow of commit ce87840 (run C08, record 2.32) and a testbench
+with one more check, of the slave's outputs in a fabric reset (commit
+b8b3756), which the sign-off command ran on the RTL and on the synthesized
+and final netlists of both levels. C09's sign-off figures equal C08's, so
+every figure below holds for both runs, and `runs/signoff.csv` holds them.
 
 C08 reproduced run C07, the rebuild behind release 1.2 that was resumed
 from the top's first ECO round, to the last figure: the same balance
 stages, the same buffers in both ECO rounds and the same sign-off figures.
 `runs/signoff.csv` had been written from C07 (commit 47b6fc0), so the
-record check passed without a new `--record`. The commits after ce87840
-change the hand-off script, which `make signoff` does not run, the
-documents, comments in three flow scripts, which change no command, and
-the testbench, which gained a check of the slave's outputs in a fabric
-reset (commit b8b3756). That check passes in the sign-off command's bench,
-coverage and mutant checks at RTL (run F02), but has not run on C08's
-netlists.
+record check passed without a new `--record`. The commits from ce87840
+to c1d9306 change the hand-off script, which `make signoff` does not run,
+the documents, comments in three flow scripts, which change no command,
+and the testbench. The commit after c1d9306 records C09.
 
 Against C04 the flow balances the top's clock once more on the extracted
 layout, repairs the scan shift hops inside T2 without the hold uncertainty
@@ -48,7 +48,7 @@ One item stays open in `signoff/pending`: the locked SRAM power is added to
 the kit's Liberty figure, so sign-off counts each SRAM at 3.98 mW where the
 requirements give 0.8 mW (see the weaknesses below).
 
-| Target                               | Limit                  | Measured (run C08)                    |
+| Target                               | Limit                  | Measured (runs C08, C09)              |
 |--------------------------------------|------------------------|---------------------------------------|
 | Throughput                           | 32 samples per cycle   | 32 (bench)                            |
 | Latency, input port to DAC port      | 13 cycles              | 13 (bench)                            |
@@ -109,7 +109,7 @@ in `dpd`, the mutant bars met); the constraints of both levels in both modes;
 both levels to GDS with scan, a clock tree balanced three times, per-corner
 repair and a scripted two-round ECO stage; the partition's views written
 one corner a session; full sign-off of both levels and every own check on
-C08's layouts; the hand-off views of both levels with a Liberty read-back
+C09's layouts; the hand-off views of both levels with a Liberty read-back
 against flat timing; and CI with coverage on both levels.
 
 Open and known weaknesses:
@@ -141,14 +141,10 @@ Open and known weaknesses:
   included, so its port paths are not those of sign-off; the hand-off
   read-back uses the sign-off reference.
 - `make gatesim-flat` runs every bench run on both final netlists together
-  (18 of 18 pass on C08), but outside `make signoff`, with zero delay and
+  (18 of 18 pass on C09, run G03), but outside `make signoff`, with zero delay and
   two-state cells. Review finding R8 is covered only in part
   (`doc/design_review.rst`), and the held load of R3 is reached only with
   `HCLK` at 0.5 ns, four times its nominal rate.
-- The testbench's check of the slave's outputs in a fabric reset (commit
-  b8b3756) has passed at RTL (run F02) and once on the top's synthesized
-  netlist, but not on the final netlists: neither the sign-off command's
-  gate-level simulation nor `make gatesim-flat` has run since it was added.
 - In a clean clone the sign-off command finds no locked files beside the
   checkout and marks its lock check not applicable; `signoff lock` and the
   release runs compare them in a checkout beside them and pass.
